@@ -1,6 +1,11 @@
-# Final database, DEF and netlist, then extracted timing at both corners
+# Fill, final database, DEF and netlist, then extracted timing
 source [file join [file dirname [info script]] setup.tcl]
 load_stage route tree
+
+# Plain fillers of every Vt, since each gap takes the filler of its
+# neighbours' implant. A decap cell placed after routing can break spacing
+# to the wires above it.
+filler_placement $fill_masters
 global_connect
 
 # checks

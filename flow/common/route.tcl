@@ -1,4 +1,4 @@
-# Detailed route, antennas, fill and supply connections
+# Detailed route and antennas
 source [file join [file dirname [info script]] setup.tcl]
 load_stage grt tree
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -16,21 +16,9 @@ detailed_route -verbose 1 \
 set rounds 0
 while {[check_antennas -report_file $build_dir/reports/route_antennas.rpt] && $rounds < 5} {
   repair_antennas -jumper_only
-  detailed_route -verbose 1 \
-    -output_drc $build_dir/reports/route_drc.rpt
+  detailed_route -verbose 1 -output_drc $build_dir/reports/route_drc.rpt
   incr rounds
 }
 
-# Plain fillers only, because a decap cell placed after routing can break
-# spacing to the wires above it.
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-
-set violations [drt::detailed_route_num_drvs]
-puts "router violations: $violations"
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
-
 save_stage route
+puts "router violations: [drt::detailed_route_num_drvs]"

@@ -56,8 +56,11 @@ set pin_order(east) {
 # taps
 set tap_distance 25
 
-# power grid
-set strap_pitch_m5 5.4
+# Power grid. The M5 straps stand twice as dense as the stock 5.4 um. At
+# that pitch the estimate of static drop read 0.65% of the supply here and
+# 1.2% in the bank, before sign-off adds 2.0 mW to each macro; at 2.7 um it
+# read 0.32% (runs/2026-12-22-backend.rst).
+set strap_pitch_m5 2.7
 set strap_pitch_m6 2.88
 
 # scan
@@ -77,10 +80,18 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # timing repair (ps)
 set setup_margin 20
-set hold_margin 10
+# Hold margin: the sweep's first routed database read +0.9 ps of hold at
+# FF after +9.5 ps at global route with a margin of 10, and a block's hold
+# reads a few picoseconds worse in flat timing than alone.
+set hold_margin 18
 
 # routing
 set route_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
 set route_setup_floor -20
 set route_hold_floor 0
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# fill
+set fill_masters {
+  FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+}
