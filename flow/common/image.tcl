@@ -16,7 +16,6 @@ if {$stage eq "placed"} {
   foreach layer {M1 V1} {
     lappend hidden -display_option [list Layers/$layer false]
   }
-  lappend hidden -display_option [list Instances/Physical/Fill false]
   lappend hidden -display_option [list Nets/Power false]
   lappend hidden -display_option [list Nets/Ground false]
 }

@@ -1,0 +1,133 @@
+Routed partitions
+=================
+
+Both partitions were taken from synthesis to a routed database, GDS and
+layout picture by ``make -j2 bank-route sweep-route PARTITION_THREADS=7``,
+then ``make bank-gds sweep-gds``, from commit 6b22a92 (flow) and the image fix
+after it. Timing is from the final stage's own report: extracted parasitics,
+SS for setup, FF and SS for hold, with the partition's port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup SS (ps)
+     - Hold FF / SS (ps)
+     - Cells
+     - SLVT
+     - Utilization
+   * - ``rce_bank``
+     - clock tree
+     - +138.8
+     - +15.5 / +31.5
+     - 26,132
+     - 5.6%
+     - 58.4%
+   * - ``rce_bank``
+     - global route
+     - +89.3
+     - +18.0 / +35.1
+     - 26,231
+     - 5.6%
+     - 58.4%
+   * - ``rce_bank``
+     - final
+     - +86.8
+     - +7.7 / +25.1
+     - 26,231
+     - 5.6%
+     - 58.4%
+   * - ``rce_sweep``
+     - clock tree
+     - +214.2
+     - +15.8 / +27.9
+     - 23,336
+     - 6.9%
+     - 56.8%
+   * - ``rce_sweep``
+     - global route
+     - +186.1
+     - +17.9 / +35.6
+     - 23,424
+     - 6.9%
+     - 56.9%
+   * - ``rce_sweep``
+     - final
+     - +209.2
+     - +13.9 / +25.1
+     - 23,424
+     - 6.9%
+     - 56.9%
+
+Detailed routing ended with no violation and no antenna violation at both
+levels. The bank's passes, on 7 threads::
+
+    [INFO DRT-0199]   Number of violations = 6810.
+    [INFO DRT-0199]   Number of violations = 783.
+    [INFO DRT-0199]   Number of violations = 480.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:45:25, elapsed time = 01:05:42
+
+and the sweep's went 6,969, 939, 643, 30, 2 and 0 in 1 h 11 min. The hold
+margin of 18 ps at the clock tree and global route added about 3,000 hold
+buffers in the bank and 2,400 in the sweep against the earlier margin of 10,
+so the cell counts stand 18% and 19% over placement, and utilization at
+58.4% and 56.9% is over the floorplan targets of 54% and 52%, which are
+judged at placement. Routing converged regardless.
+
+Layout pictures: ``rce_bank_routed.png`` and ``rce_sweep_routed.png`` (rails,
+M1 and fill hidden).
+
+Earlier sweep route, lost at fill
+---------------------------------
+
+The sweep's first complete route (M5 straps at 5.4 um, hold margin 10 ps)
+routed clean in 1 h 34 min on 4 threads. Its stage then stopped at fill with
+``[ERROR DPL-0050] No fillers found for RVTN``, since each gap takes the
+filler of its neighbours' Vt. Fill now uses FILLER and FILLERxp5 of all
+three Vts and runs in the final stage, after the route stage has written its
+database.
+
+Static drop estimate
+--------------------
+
+OpenROAD's PSM on the global-routed bank at TT, activity 0.1, Liberty power
+only, fed over the M6 pins, read ``Worstcase IR drop: 8.46e-03 V``,
+``Percentage drop : 1.21 %`` with M5 straps at 5.4 um. The worst nodes were
+the count macros' M4 bars and the cells at the channel ends beside the macro
+tops, up to 5 um from the next M5 strap. With the grid rebuilt at an M5
+pitch of 2.7 um it read 0.48%. The sweep read 0.65% and 0.32%. Both
+partitions now use 2.7 um, about 13% of the M5 tracks.
+
+Sign-off of the earlier sweep database
+--------------------------------------
+
+The sweep's database from that earlier route (stock M5 pitch, hold margin
+10, final +218.7 ps setup and +0.9 ps hold at FF) was judged by
+``signoff run signoff/rce_sweep.toml --only logic,layout,timing,decks -j 2``,
+in a separate worktree, with the pending list of that time. Every layout,
+timing and deck check passed all of its items but the pending row itself
+(``nothing fails under the pending row ...: remove the row``): placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, exceptions and crossings. It found four real
+failures::
+
+    OPEN  structure    4 of 6 items passed
+      fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[16], reg_wdata[17], ...
+      fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": output1605.A
+    OPEN  constrained  17 of 19 items passed
+      fail endpoints/func: 32 endpoints are unconstrained: fre_data[30], fre_data[31], u_queue.g_ram[0].u_ram.u_ram/wd_in[17], ...
+    OPEN  equiv        3 of 6 items passed
+      fail outputs: 2 of 126 outputs differ from the synthesised netlist: fre_data[30], fre_data[31]
+      fail registers: 362 of 4217 registers' next states differ from the synthesised netlist: u_epoch.current[0], ...
+      fail macros: 30 of 161 macro inputs differ from the synthesised netlist: u_queue.g_ram[1].u_ram.u_ram/wd_in[17], ...
+    OPEN  rtl          3 of 6 items passed
+    figures: setup_slack_ns=0.21871 hold_slack_ns=0.000889 power_mw=17.151 wire_length_um=1.2291e+05
+
+The constant outputs and the queue RAM's spare write-data bits are the nets
+that the floorplan stage ties, so the tie cells and the unread upper
+register write-data bits are the first suspects for the equivalence and
+structure failures; their cause was not traced in this session.
