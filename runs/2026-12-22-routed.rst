@@ -131,3 +131,75 @@ The constant outputs and the queue RAM's spare write-data bits are the nets
 that the floorplan stage ties, so the tie cells and the unread upper
 register write-data bits are the first suspects for the equivalence and
 structure failures; their cause was not traced in this session.
+
+Whole sign-off of the routed partitions
+---------------------------------------
+
+``signoff run signoff/rce_bank.toml --out build/signoff/rce_bank -j 5 --record``
+and the same for ``rce_sweep``, on the databases above, with the pending list
+of commit b7a4eac (which still held a row for every check). The figures are in
+``runs/signoff.csv``. Every check that the old list held open for want of a
+routed database passed all of its own items, and failed only on its pending
+row (``nothing fails under the pending row ...: remove the row``): equiv,
+rtl, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions. Lock, size, design, bench and coverage passed at both levels, and
+mutants at the sweep. The real failures::
+
+    rce_bank
+    OPEN  structure    5 of 6 items passed
+      fail unread_input: 32 unread inputs ...: reg_wdata[0], reg_wdata[10], ...
+    OPEN  gatesim      0 of 24 items passed
+      fail synth/test=workload,seed=1: fails from seed2, ones: BENCH FAIL 1000 cycle 1: cmd_ready 0 free_valid 1 during core reset
+    OPEN  mutants      1 of 2 items passed
+      fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    figures: setup_slack_ns=0.086799 hold_slack_ns=0.007667 power_mw=57.417 ir_drop_pct 0.676 port_skew_ns 0.028
+
+    rce_sweep
+    OPEN  structure    4 of 6 items passed
+      fail constant_output: 2 constant outputs ...: fre_data[30], fre_data[31]
+      fail unread_input: 16 unread inputs ...: reg_wdata[16], ...
+    OPEN  gatesim      0 of 24 items passed
+      (the same failure at cycle 1 of core reset, every run)
+    figures: setup_slack_ns=0.20919 hold_slack_ns=0.013933 power_mw=17.152 ir_drop_pct 0.296 port_skew_ns 0.014
+
+.. list-table:: Partition figures from the whole runs
+   :header-rows: 1
+
+   * - Figure
+     - ``rce_bank``
+     - ``rce_sweep``
+   * - Setup, func, SS (ps)
+     - +86.8
+     - +209.2
+   * - Hold, func, FF (ps)
+     - +7.7
+     - +13.9
+   * - Setup, shift, SS (ps)
+     - +4,732
+     - +4,738
+   * - Hold, shift, FF (ps)
+     - +7.7
+     - +13.9
+   * - Clock insertion (ps)
+     - 297.7
+     - 265.9
+   * - Clock skew / port skew (ps)
+     - 48.8 / 28.0
+     - 43.8 / 14.0
+   * - Clock slew (ps)
+     - 40.0
+     - 40.5
+   * - Power (mW), of it macros
+     - 57.4, 53.6
+     - 17.2, 12.8
+   * - Static IR drop (limit 1.0%)
+     - 0.68%
+     - 0.30%
+
+The gatesim failure is the same in all 48 items: from random start 2 and
+from all ones, the bench sees free_valid high at cycle 1 of core reset. The
+tool asks that a bench judge no output before reset has acted, and the
+partitions' registers take reset synchronously, so the likely cause is the
+bench's check in the first cycle; it has not been traced yet. The pending
+list was rewritten after these runs to hold only what failed.

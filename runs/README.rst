@@ -90,6 +90,26 @@ counts are empty where the run stopped before routing.
      -
      -
      - ``2026-12-22-bench.rst``
+   * - bank routed, whole sign-off
+     - ``rce_bank``
+     - final, GDS, whole run
+     - +86.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 26,231
+     - ``2026-12-22-routed.rst``
+   * - sweep routed, whole sign-off
+     - ``rce_sweep``
+     - final, GDS, whole run
+     - +209.2
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 23,424
+     - ``2026-12-22-routed.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

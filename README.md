@@ -10,12 +10,17 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
-**Status: not signed off.** Every level is synthesized and placed at full
-size with positive setup slack at SS, and the testbench passes on RTL with
-all three throughput figures met. Routing, hand-off views, flat timing, IR
-drop and the whole sign-off runs are still to come, and every open item
-stands in `signoff/pending`. The figures below come from one run of
-`.ci/run` in a clean checkout unless a row names another run.
+**Status: not signed off.** Both partitions are routed clean to GDS, and
+their whole `signoff run` passes every layout, timing and deck check in both
+modes at SS and FF with extracted parasitics: placement, grid, routing,
+antennas, power, IR drop, DRC, LVS, equivalence to synthesis and to the RTL,
+crossings, slack, clocks and port skew. Each still fails two checks:
+`gatesim` (the bench fails at the first cycle of core reset from random
+starts) and `structure` (unread and constant ports not yet listed). The top
+is placed but not yet built on the routed partitions, so it has no clock
+tree, routing, GDS or whole run, and flat timing has not run. Every open item
+stands in `signoff/pending`. Figures name their run; the partition figures
+come from `runs/2026-12-22-routed.rst`.
 
 ## Targets and results
 
@@ -27,11 +32,11 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Random-ID throughput | at least 4.0 updates a cycle | 4.000 | bench `workload` on RTL, `runs/2026-12-22-bench.rst` |
 | One hot count | at least 1.0 update a cycle | 1.000 | bench `workload` on RTL |
 | Recheck round trip | at most 9 cycles | 7 | bench `workload` on RTL (`RECHECK_MAX`) |
-| Throughput and round trip on netlists | as above | not run yet | |
+| Throughput and round trip on netlists | as above | open: the partitions' `gatesim` runs fail at reset from random starts | whole runs, `runs/2026-12-22-routed.rst` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff run --only mutants` |
-| Mutants caught, bank | 85%, 70% | 80%, 95% (open) | `signoff run --only mutants` |
-| Mutants caught, sweep | 85%, 70% | 90%, 80% | `signoff run --only mutants` |
-| RTL coverage (top) | 90% of lines and branches | met | `signoff run --only coverage`, top |
+| Mutants caught, bank | 85%, 70% | 80%, 95% (open) | bank whole run, `runs/2026-12-22-routed.rst` |
+| Mutants caught, sweep | 85%, 70% | 90%, 80% | sweep whole run, `runs/2026-12-22-routed.rst` |
+| RTL coverage | 90% of lines and branches | met at the top, bank and sweep | `signoff run --only coverage` (top), whole runs (partitions) |
 | Bank setup slack, placed | within 5% of the period (-59 ps) | +156.1 ps | `runs/2026-12-22-placement.rst` |
 | Sweep setup slack, placed | -59 ps | +237.8 ps | `runs/2026-12-22-placement.rst` |
 | Top setup slack, placed | -59 ps | +55.7 ps | `runs/2026-12-22-placement.rst` |
@@ -41,9 +46,12 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | SLVT share | at most 28% at every level | bank 6.1%, sweep 7.6%, top 0% | `make slvt-check` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | at most 3% per rail, levels summed | not measured yet | |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top not measured | whole runs, `runs/2026-12-22-routed.rst` |
 | Flat timing across both levels | met in every instance | not run yet | |
-| Setup and hold in both modes, SS and FF, extracted | met | not run yet | |
+| Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs |
+| Partition hold, both modes, FF, extracted | not negative | bank +7.7 ps, sweep +13.9 ps | whole runs |
+| Port skew at port registers | 5% of the period or 30 ps | bank 28.0 ps, sweep 14.0 ps | whole runs (`clocks`) |
+| Top setup and hold, extracted | not negative | not run yet | |
 
 ## Layout of the repository
 
@@ -77,7 +85,14 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make slvt-check`, `xprop-check`, `scan-check` | SLVT share, four-state reset run, scan shift through every chain |
 | `make floorplan-fault`, `slvt-fault`, `xprop-fault`, `scan-fault` | each check on its deliberate fault, which it must fail |
 | `make early` | `signoff run --early` on every placed level |
+| `make bank-route`, `sweep-route` | a partition through clock tree, routing and fill to its final database |
+| `make bank-gds`, `sweep-gds`, `bank-views`, `sweep-views` | the partition's GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order) |
+| `make bank-signoff`, `sweep-signoff` | the whole `signoff run` of a partition |
 | `make model` | both Murphi models, outside CI |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; it is never committed.
+
+Sign-off measures skew and insertion delay at the port registers (check
+`clocks`) and the throughput on the netlists (the bench's workload run inside
+`gatesim`), so the project has no script of its own for either.
