@@ -203,3 +203,21 @@ tool asks that a bench judge no output before reset has acted, and the
 partitions' registers take reset synchronously, so the likely cause is the
 bench's check in the first cycle; it has not been traced yet. The pending
 list was rewritten after these runs to hold only what failed.
+
+Gatesim after the bench's reset change
+--------------------------------------
+
+The bench now judges cmd_ready and free_valid in the power-on reset from its
+second edge, since a reset held low from time zero has no asserting edge and
+reaches the output registers through the synchronizer one edge later. With
+that change, ``signoff run signoff/rce_bank.toml --only gatesim -j 6`` (and
+the same for ``rce_sweep``) passed from random start 2 and still failed all 24
+items from all ones::
+
+    fail synth/test=workload,seed=1: fails from ones: %Error: rce_free_buffer.sv:165: Assertion failed in rce_tb.dut.u_free: 'assert' failed.
+
+The assertion is judged whenever the synchronized core reset reads high, and
+from all ones the synchronizer reads high before the first edge. It needs a
+guard until the first reset, which is an RTL change not made in this
+session. ``signoff run signoff/rce_top.toml --only bench -j 12`` passed all
+16 items with the change (random 4.000, hot 1.000, round trip 7).

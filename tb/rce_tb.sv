@@ -291,6 +291,7 @@ module rce_tb;
   // reset tracking
   bit output_checks = 1'b0;
   int core_low_edges = 0;
+  bit powered_up = 1'b0;
   int core_high_edges = 0;
   bit reset_changed = 1'b0;
   bit mid_run_reset = 1'b0;
@@ -577,6 +578,7 @@ module rce_tb;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
+      powered_up = 1'b1;
     end
 
     if (rst_n) begin
@@ -817,7 +819,9 @@ module rce_tb;
     end else if (free_valid && $isunknown(free_data)) begin
       fail("free_data unknown while free_valid is high");
     end
-    if (!rst_n && core_low_edges >= 1 && (cmd_ready || free_valid)) begin
+    // Held low from time zero, the reset has no asserting edge, so it reaches
+    // the output registers only on the second edge, through the synchronizer.
+    if (!rst_n && core_low_edges >= (powered_up ? 1 : 2) && (cmd_ready || free_valid)) begin
       fail($sformatf("cmd_ready %b free_valid %b during core reset", cmd_ready, free_valid));
     end
     if (rst_n && core_high_edges < CLEAR_MIN && (cmd_ready || free_valid)) begin
