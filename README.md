@@ -15,8 +15,9 @@ their whole `signoff run` passes every layout, timing and deck check in both
 modes at SS and FF with extracted parasitics: placement, grid, routing,
 antennas, power, IR drop, DRC, LVS, equivalence to synthesis and to the RTL,
 crossings, slack, clocks and port skew. Each still fails two checks:
-`gatesim` (the bench fails at the first cycle of core reset from random
-starts) and `structure` (unread and constant ports not yet listed). The top
+`gatesim` (from the all-ones start an RTL assertion in the top's free
+buffer fires before the first reset) and `structure` (unread and constant
+ports not yet listed). The top
 is placed but not yet built on the routed partitions, so it has no clock
 tree, routing, GDS or whole run, and flat timing has not run. Every open item
 stands in `signoff/pending`. Figures name their run; the partition figures
@@ -32,7 +33,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Random-ID throughput | at least 4.0 updates a cycle | 4.000 | bench `workload` on RTL, `runs/2026-12-22-bench.rst` |
 | One hot count | at least 1.0 update a cycle | 1.000 | bench `workload` on RTL |
 | Recheck round trip | at most 9 cycles | 7 | bench `workload` on RTL (`RECHECK_MAX`) |
-| Throughput and round trip on netlists | as above | open: the partitions' `gatesim` runs fail at reset from random starts | whole runs, `runs/2026-12-22-routed.rst` |
+| Throughput and round trip on netlists | as above | open: the partitions' `gatesim` runs fail from the all-ones start | whole runs, `runs/2026-12-22-routed.rst` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff run --only mutants` |
 | Mutants caught, bank | 85%, 70% | 80%, 95% (open) | bank whole run, `runs/2026-12-22-routed.rst` |
 | Mutants caught, sweep | 85%, 70% | 90%, 80% | sweep whole run, `runs/2026-12-22-routed.rst` |
