@@ -164,17 +164,21 @@ package rce_ref_model_pkg;
     endfunction
 
     // The count rules, applied to a count as software sees it. Used by the
-    // stimulus to plan deltas as well as by the model itself.
+    // stimulus to plan deltas as well as by the model itself. A zero delta
+    // leaves even a word with bad parity as it is.
     static function lane_result_t rule(bit [15:0] raw, int delta, output bit [15:0] result);
       int old;
       int sum;
       result = raw;
+      if (delta == 0) begin
+        return LANE_IGNORED;
+      end
       if (parity_bad(raw)) begin
         result = encode(SATURATED);
         return LANE_PARITY;
       end
       old = int'(raw[14:0]);
-      if (old == SATURATED || delta == 0) begin
+      if (old == SATURATED) begin
         return LANE_IGNORED;
       end
       sum = old + delta;

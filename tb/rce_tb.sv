@@ -2210,6 +2210,17 @@ module rce_tb;
 
   // saturation, parity errors and underflow
 
+  // one lane to each bank, the IDs of one sub-bank
+  function automatic logic [127:0] across(int ids[$], int first, int delta);
+    return command(lane(ids[first], delta), lane(ids[first+1], delta), lane(ids[first+2], delta),
+                   lane(ids[first+3], delta));
+  endfunction
+
+  // start spacings of 1, 2 and 3 twice over, and 1, 2 and 3 for the bad word
+  localparam int SWING_AT[7] = '{0, 1, 3, 6, 7, 9, 12};
+  localparam int SWING_DELTA[7] = '{21845, -10923, 10923, -10923, 10923, -10923, 10923};
+  localparam int POISON_AT[4] = '{0, 1, 3, 6};
+
   // A forked process keeps its own copy of a task's variables, so the flag
   // that stops the mate stream lives here.
   bit mate_stream = 1'b0;
@@ -2349,31 +2360,36 @@ module rce_tb;
     reg_write(bank_reg(2, BANK_SATURATE_COUNT), 32'h0);
     reg_expect(bank_reg(2, BANK_SATURATE_FIRST), 0, "bank 2 SATURATE_FIRST after its clear");
 
-    // results two updates back, on counts of 4096 or more and on bad words
+    // Results one, two and three starts back come from the add loop, the
+    // write stage and the word written at the last edge, so every sub-bank
+    // gets updates to one count at those spacings. The count swings between
+    // 0x5555 and 0x2AAA, which shows each bit of every path both high and
+    // low. Then zero deltas pass a word with bad parity down the same paths
+    // to a +1, which must find it bad.
     gen_mode = GEN_OFF;
     wait_directed();
-    for (int b = 0; b < BANKS; b++) begin
-      wide.push_back(fresh_id_in(b, 6));
-      poisoned.push_back(fresh_id_in(b, 5));
-    end
-    send(command(lane(wide[0], 5000), lane(wide[1], 5000), lane(wide[2], 5000), lane(wide[3], 5000)));
-    for (int spacing = 1; spacing <= 4; spacing++) begin
-      foreach (poisoned[i]) begin
-        ind_write(poisoned[i], 16'h0001, busy);
+    for (int s = 0; s < SUBBANKS; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        wide.push_back(fresh_id_in(b, s));
+        poisoned.push_back(fresh_id_in(b, s));
       end
-      at = cycle + 4;
-      for (int k = 0; k < 4; k++) begin
-        int delta;
-        delta = k % 2 == 0 ? 3 : -2;
-        push_directed(command(lane(wide[0], delta), lane(wide[1], delta), lane(wide[2], delta), lane(wide[3], delta)),
-                      at + 2 * spacing * k);
-        push_directed(command(lane(poisoned[0], 1), lane(poisoned[1], 1), lane(poisoned[2], 1), lane(poisoned[3], 1)),
-                      at + 2 * spacing * k + spacing);
-      end
-      wait_directed();
-      cycles(20);
-      check_counts({wide, poisoned});
     end
+    foreach (poisoned[i]) begin
+      ind_write(poisoned[i], 16'h0001, busy);
+    end
+    cycles(20);
+    at = cycle + 8;
+    for (int s = 0; s < SUBBANKS; s++) begin
+      foreach (SWING_AT[k]) begin
+        push_directed(across(wide, 4 * s, SWING_DELTA[k]), at + SWING_AT[k]);
+      end
+      at += 14;
+      foreach (POISON_AT[k]) begin
+        push_directed(across(poisoned, 4 * s, k == 3 ? 1 : 0), at + POISON_AT[k]);
+      end
+      at += 10;
+    end
+    wait_directed();
 
     // parity errors in four sub-banks of one bank in one command
     for (int b = 0; b < BANKS; b++) begin
@@ -3001,16 +3017,124 @@ module rce_tb;
     end
   endtask
 
+  // zero events past the sweep's intake
+  task automatic events_taken(output int unsigned taken);
+    logic [31:0] candidates;
+    logic [31:0] duplicates;
+    reg_read(REG_CANDIDATE_COUNT, candidates);
+    reg_read(REG_DUPLICATE_COUNT, duplicates);
+    taken = candidates + duplicates;
+  endtask
+
+  // Zero events held in every entry of the sub-bank buffers of bank 0.
+  // While frees are held back, crossings in banks 1 to 3 fill the candidate
+  // queue until the sweep takes no more events. Eight crossings of bank 0
+  // then fill its intake FIFO in the sweep, so the next six crossings of each
+  // sub-bank stay in its buffer, and reads of those IDs must all be answered
+  // busy. A read of another count of the same sub-bank must be performed.
+  task automatic held_events(inout int all[$]);
+    int quiet[SUBBANKS];
+    int targets[SUBBANKS][6];
+    int x;
+    int y;
+    int waited;
+    int unsigned earlier;
+    int unsigned taken;
+    int unsigned started;
+    logic [31:0] level;
+    int held_busy;
+    bit stalled;
+    bit answer_busy;
+    bit [15:0] word;
+    gen_mode = GEN_OFF;
+    wait_directed();
+    started = cycle;
+    for (int s = 0; s < SUBBANKS; s += 2) begin
+      quiet[s] = fresh_id_in(0, s);
+      quiet[s+1] = fresh_id_in(0, s + 1);
+      all = {all, quiet[s], quiet[s+1]};
+      push_directed(command(lane(quiet[s], 3 + s), lane(quiet[s+1], 4 + s)), 0);
+    end
+    wait_directed();
+    waited = 0;
+    while (model.outstanding() > 0 && waited < 8000) begin
+      cycles(32);
+      waited += 32;
+    end
+
+    // Fill the sweep from banks 1 to 3, first the free places of the queue
+    // and then a few more at a time until the sweep stops taking.
+    fr_hold = 1'b1;
+    stalled = 1'b0;
+    taken = 0;
+    reg_read(REG_QUEUE_LEVEL, level);
+    for (int round = 0; round < 40 && !stalled; round++) begin
+      for (int i = 0; i < (round == 0 ? (512 - int'(level)) / 2 : 24); i++) begin
+        x = fresh_id_in(1 + i % 3, (i / 3) % SUBBANKS);
+        y = fresh_id_in(1 + (i + 1) % 3, (i / 3 + 4) % SUBBANKS);
+        push_directed(command(lane(x, 1), lane(x, -1), lane(y, 1), lane(y, -1)), 0);
+      end
+      wait_directed();
+      cycles(30);
+      events_taken(earlier);
+      cycles(50);
+      events_taken(taken);
+      stalled = taken == earlier && model.crossings > taken;
+    end
+    if (!stalled) begin
+      fail("the sweep never stopped taking zero events while frees were held back");
+    end
+
+    // bank 0's intake FIFO, then six events in each sub-bank
+    for (int s = 0; s < SUBBANKS; s += 2) begin
+      x = fresh_id_in(0, s);
+      y = fresh_id_in(0, s + 1);
+      push_directed(command(lane(x, 1), lane(x, -1), lane(y, 1), lane(y, -1)), 0);
+    end
+    wait_directed();
+    cycles(30);
+    for (int j = 0; j < 6; j++) begin
+      for (int s = 0; s < SUBBANKS; s += 2) begin
+        targets[s][j] = fresh_id_in(0, s);
+        targets[s+1][j] = fresh_id_in(0, s + 1);
+        push_directed(command(lane(targets[s][j], 1), lane(targets[s][j], -1), lane(targets[s+1][j], 1),
+                              lane(targets[s+1][j], -1)), 0);
+      end
+    end
+    wait_directed();
+    cycles(30);
+
+    held_busy = 0;
+    for (int s = 0; s < SUBBANKS; s++) begin
+      indirect_once(OP_READ, quiet[s], answer_busy, word);
+      if (answer_busy) begin
+        fail($sformatf("read of ID %0d answered busy beside held zero events", quiet[s]));
+      end else if (word != model.word[quiet[s]]) begin
+        fail($sformatf("count word of ID %0d reads 0x%04h, model 0x%04h", quiet[s], word, model.word[quiet[s]]));
+      end
+      for (int j = 0; j < 6; j++) begin
+        indirect_once(OP_READ, targets[s][j], answer_busy, word);
+        held_busy += answer_busy;
+        if (!answer_busy) begin
+          fail($sformatf("read of ID %0d performed while its zero event is held in sub-bank %0d", targets[s][j], s));
+        end
+      end
+    end
+    events_taken(earlier);
+    if (earlier != taken) begin
+      fail($sformatf("the sweep took %0d zero events while they were meant to be held", earlier - taken));
+    end
+    fr_hold = 1'b0;
+    $display("NOTE %0d of 48 reads busy while zero events were held in every sub-bank of bank 0, %0d cycles",
+             held_busy, cycle - started);
+  endtask
+
   task automatic test_indirect();
     int busy;
     int busy_total;
     int all[$];
     int x;
     int peers[7];
-    int held_busy;
-    bit answer_busy;
-    bit caught;
-    bit [15:0] word;
     watchdog_cycles = 50000;
     packets(40, 20, 140);
     fr_pct = 100;
@@ -3054,54 +3178,12 @@ module rce_tb;
     stream_ids();
     held_reads(1);
     held_reads(3);
+    held_events(all);
 
-    // a zero event held in its bank while reclamation is stalled
-    x = fresh_id(0, 8192);
-    all.push_back(x);
-    fr_hold = 1'b1;
-    gen_base = 8192;
-    gen_span = 8192;
-    gen_offer_pct = 100;
-    gen_lane_pct = 100;
-    gen_cross_every = 2;
-    for (int i = 0; i < 200; i++) begin
-      if (cycle - last_accept > 150) begin
-        break;
-      end
-      push_directed(command(lane(x, 1), lane(x, -1)), 0);
-      while (directed_accepted != directed_pushed && cycle - last_accept <= 150) begin
-        @(cycle_done);
-      end
-      if (directed_accepted != directed_pushed) begin
-        break;
-      end
-      cycles(20);
-    end
-    caught = directed_accepted != directed_pushed;
-    if (caught) begin
-      $display("NOTE the stall caught a command on ID %0d, so it is not read while held", x);
-      fr_hold = 1'b0;
-      wait_directed();
-      fr_hold = 1'b1;
-      cycles(400);
-    end
-    held_busy = 0;
-    for (int i = 0; i < 3; i++) begin
-      indirect_once(OP_READ, x, answer_busy, word);
-      held_busy += answer_busy;
-      if (!answer_busy && word != model.word[x]) begin
-        fail($sformatf("count word of ID %0d reads 0x%04h, model 0x%04h", x, word, model.word[x]));
-      end
-    end
-    $display("NOTE %0d of 3 reads busy while reclamation was stalled", held_busy);
-    if (!caught && held_busy != 3) begin
-      fail($sformatf("only %0d of 3 reads of ID %0d busy while its zero event was held", held_busy, x));
-    end
     gen_cross_every = 16;
     gen_offer_pct = 40;
     gen_lane_pct = 50;
-    fr_hold = 1'b0;
-    ind_read(x, busy);
+    gen_mode = GEN_RANGE;
     end_base = 8192;
     end_span = 8192;
     end_sample = 24;
