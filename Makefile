@@ -16,6 +16,7 @@ all: bank-place sweep-place top-place
 include flow/Makefile.partition
 include flow/Makefile.top
 include flow/Makefile.checks
+include flow/Makefile.flat
 
 # model checks, outside CI
 model:

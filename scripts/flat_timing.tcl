@@ -1,0 +1,159 @@
+# Flat timing of rce_top with its partitions, one mode and corner a session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+set failures {}
+
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  lappend failures $text
+}
+
+# inputs
+set netlists [list $::env(BANK_NETLIST) $::env(SWEEP_NETLIST) $::env(TOP_NETLIST)]
+set top_parasitics $::env(TOP_SPEF)
+set parasitics [dict create \
+  u_bank0 $::env(BANK_SPEF) u_bank1 $::env(BANK_SPEF) \
+  u_bank2 $::env(BANK_SPEF) u_bank3 $::env(BANK_SPEF) \
+  u_sweep $::env(SWEEP_SPEF)]
+set constraints $::env(FLAT_SDC)
+foreach file [lsort -unique [list {*}$netlists $top_parasitics {*}[dict values $parasitics] $constraints]] {
+  if {![file isfile $file]} {
+    fail "missing $file"
+  }
+}
+if {[llength $failures]} {
+  exit 1
+}
+
+# libraries of this corner alone
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_msg 1212
+set process [dict get {slow SS fast FF} $corner]
+set libraries $platform/lib/NLDM
+foreach vt {R L SL} {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] family date
+    read_liberty $libraries/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_$date.lib.gz
+  }
+  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+}
+foreach memory {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $libraries/$memory.lib
+}
+
+# netlists
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design rce_top
+
+# The top's SPEF goes first. Read after the partitions' SPEFs, it leaves
+# every net that crosses a boundary only partly annotated.
+read_spef $top_parasitics
+dict for {instance spef} $parasitics {
+  read_spef -path $instance $spef
+}
+
+# constraints of the mode, with the clock tree built
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+
+# whole design
+check_setup -verbose > $out/check_setup.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+
+# paths through any partition boundary
+set boundary [get_pins [lmap instance [dict keys $parasitics] {string cat $instance /*}]]
+foreach {delay name} {max setup min hold} {
+  set report $out/crossing_$name.rpt
+  report_checks -path_delay $delay -through $boundary -group_path_count 10 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
+  set text [read [set channel [open $report]]]
+  close $channel
+  set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text]
+  set crossing_$name [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}] inf]
+  foreach {line start} [regexp -all -inline -line {^Startpoint: (\S+)} $text] \
+          {line end} [regexp -all -inline -line {^Endpoint: (\S+)} $text] \
+          {line slack} $slacks {
+    puts [format "%s crossing %9.1f ps  %s -> %s" $name $slack $start $end]
+  }
+}
+
+# annotation
+# A driver counts when it has loads and can switch. Clock tree dummy loads
+# drive nothing. The sweep ties two output ports to one tie cell, a net
+# that OpenSTA leaves unstitched at the boundary, which is harmless while
+# its value is constant.
+proc switching_load {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 0
+  }
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set channel [open $out/annotation.rpt]
+set section ""
+set unannotated {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+    set section [expr {$partially eq "" ? "driver" : "partial"}]
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+    lappend unannotated "load $name"
+  } elseif {$section eq "driver" && [regexp {^ (\S+)$} $line -> name]} {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [lmap port [get_ports -quiet $name] {sta::get_port_pin $port}]
+    }
+    if {![llength $pins] || [switching_load [lindex $pins 0]]} {
+      lappend unannotated "driver $name"
+    }
+  }
+}
+close $channel
+foreach item [lrange $unannotated 0 19] {
+  puts "unannotated $item"
+}
+if {[llength $unannotated]} {
+  fail "parasitics $mode $corner: [llength $unannotated] drivers or loads unannotated, see $out/annotation.rpt"
+}
+
+# verdict
+foreach {name slack} [list setup $setup_slack hold $hold_slack] {
+  if {$slack < 0} {
+    fail [format "%s %s %s: worst slack %.1f ps, see %s/%s.rpt" $name $mode $corner $slack $out $name]
+  }
+}
+set row [format "%-6s %-6s %9.1f %10.1f %9.1f %10.1f %15.1f %14.1f %12d  %s" $mode $corner \
+  $setup_slack $setup_tns $hold_slack $hold_tns $crossing_setup $crossing_hold \
+  [llength $unannotated] [expr {[llength $failures] ? "FAIL" : "pass"}]]
+set channel [open $out/row.txt w]
+puts $channel $row
+close $channel
+puts $row
+
+if {[llength $failures]} {
+  exit 1
+}
