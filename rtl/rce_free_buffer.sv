@@ -159,11 +159,24 @@ module rce_free_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset. From an arbitrary
+  // power-up state the synchronized reset can read high before reset
+  // has cleared the state that they judge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the sweep sends only against a credit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(to_backlog && backlog_count == BACKLOG_BITS'(BACKLOG)));
     end
   end
+`endif
 
 endmodule

@@ -120,13 +120,26 @@ module rce_link_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset. From an arbitrary
+  // power-up state the synchronized reset can read high before reset
+  // has cleared the state that they judge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits never exceed the queue depth
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int s = 0; s < SUBBANKS; s++) begin
         assert (credit[s] <= CREDITS);
       end
     end
   end
+`endif
 
 endmodule

@@ -175,11 +175,24 @@ module rce_staging_fifo
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset. From an arbitrary
+  // power-up state the synchronized reset can read high before reset
+  // has cleared the state that they judge.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no write while full
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (32'(level) + 32'(write_count) <= STAGING_DEPTH);
     end
   end
+`endif
 
 endmodule

@@ -58,3 +58,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location in the flow"
+
+# The register link is shared by every partition and carries write data,
+# but the bank's registers are read-only statistics: an indirect write of a
+# count reaches the bank as rck_word, so reg_wdata has no load here.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "the bank's registers are read-only statistics; indirect count writes arrive as rck_word (Nechako-RCE interface, Partition ports)"

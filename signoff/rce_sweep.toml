@@ -58,3 +58,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location in the flow"
+
+# The sweep's registers are 16 bits wide, and fre_data carries a free_data
+# word, whose two top bits are zero by its format.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the sweep's registers take the low 16 bits of the shared register link's write data"
+
+[[allow]]
+what = "constant_output"
+names = ["fre_data[30]", "fre_data[31]"]
+reason = "fre_data has the free_data format, whose bits 31 and 30 are zero (Nechako-RCE interface, Free port)"
