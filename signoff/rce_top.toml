@@ -87,3 +87,17 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the pins control reset during scan"
+
+# The register handshake between the AHB slave (hclk) and the core register
+# block (clk). Request and acknowledge are levels of a four-phase handshake,
+# and the address, write data and read data are held from before their level
+# rises until it is answered, so every bit can pass two flops of its own.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "u_ahb.req", "u_regs.ack"]
+reason = "handshake levels and the core-ready level, each through rce_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write", "u_regs.ack_rdata"]
+reason = "request and read data, held stable across their handshake and sampled through rce_sync once its level is seen"
