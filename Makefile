@@ -22,10 +22,10 @@ include flow/Makefile.flat
 model:
 	$(MAKE) -C model all
 
-# function checks of every level, as in CI
+# function checks of every level, coverage and mutants included, as in CI
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.bench -j $(THREADS) || exit 1; \
 	done
 
 # constraints and taps before routing, on the placed databases
@@ -53,7 +53,9 @@ floorplan-fault: bank-gpl
 	grep -q "^FAIL pin_sides" $(BUILD)/checks/floorplan_fault_check.log
 	@echo "floorplan check fails on the faulty floorplan, as it must"
 
-# landing checks
+# Landing checks. CI builds the top no further than placement, on views of
+# the placed partitions, which keeps it to about an hour.
+ci: export PARTITION_VIEW_STAGE = placed
 ci:
 	$(MAKE) bench
 	$(MAKE) -j2 bank-place sweep-place
@@ -65,6 +67,27 @@ ci:
 	$(MAKE) xprop-check xprop-fault
 	$(MAKE) -j2 scan-check
 	$(MAKE) scan-fault
+
+# Sign-off
+#
+# Every level from the committed files to GDS and hand-off views, the whole
+# sign-off run of each level, then the project's own checks on the routed
+# databases. RECORD=--record adds the runs to runs/signoff.csv. A run that
+# ends OPEN, with every failure on the pending list, lets the next go on.
+RECORD ?=
+SIGNOFF_JOBS ?= 5
+
+signoff:
+	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
+	$(MAKE) top-route top-gds top-views TOP_THREADS=8
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+	$(MAKE) floorplan-check slvt-check xprop-check CHECK_STAGE=final
+	$(MAKE) -j2 scan-check CHECK_STAGE=final
+	$(MAKE) -j2 flat-timing FLAT_THREADS=4
+	$(MAKE) ir-levels
+	$(MAKE) floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault ir-levels-fault CHECK_STAGE=final
 
 clean:
 	rm -rf $(BUILD)/*

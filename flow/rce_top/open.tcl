@@ -4,17 +4,28 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-# slow corner, every Vt, with the partitions' slow views
-set libraries $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] family date
-    read_liberty $libraries/asap7sc7p5t_${family}_${vt}_SS_nldm_$date.lib.gz
-  }
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Stages up to placement read the slow corner. The tree stage and those after
+# it set top_corners to both corners, and top_tree once the tree is built.
+if {![info exists top_corners]} {
+  set top_corners slow
 }
-foreach partition {rce_bank rce_sweep} {
-  read_liberty $::env(VIEWS)/${partition}_slow.lib
+set libraries $platform/lib/NLDM
+if {[llength $top_corners] > 1} {
+  define_corners {*}$top_corners
+}
+foreach corner $top_corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set scope [expr {[llength $top_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] family date
+      read_liberty {*}$scope $libraries/asap7sc7p5t_${family}_${vt}_${process}_nldm_$date.lib.gz
+    }
+    read_liberty {*}$scope $libraries/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach partition {rce_bank rce_sweep} {
+    read_liberty {*}$scope $::env(VIEWS)/${partition}_$corner.lib
+  }
 }
 
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
@@ -36,11 +47,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
 
 # A constraint that matches nothing stops the stage.
+if {[info exists top_tree]} {
+  set ::clock_tree_built 1
+}
 tee -variable messages [list read_sdc $::env(TOP_SDC)]
 foreach line [split $messages "\n"] {
   if {[string match "*not found*" $line]} {
     error "constraint matches nothing: $line"
   }
+}
+
+if {[info exists top_tree]} {
+  set_propagated_clock [all_clocks]
 }
 
 # lengths in microns, and a partition's outline

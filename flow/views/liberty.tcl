@@ -21,6 +21,13 @@ foreach memory {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
   read_liberty $libraries/$memory.lib
 }
 
+# the partitions' views of this corner, for the top
+if {[info exists ::env(VIEW_PARTITION_LIBS)]} {
+  foreach view $::env(VIEW_PARTITION_LIBS) {
+    read_liberty [string map [list CORNER $corner] $view]
+  }
+}
+
 read_db $::env(PARTITION_ODB)
 
 # The partition's constraints without its port drivers. A driver on the clock
