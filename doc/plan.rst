@@ -342,6 +342,18 @@ read by the fabric side.
 Clock gates are instantiated in the RTL per pipeline group, behind
 ``rce_clock_gate``, with the test enable on ``scan_en``.
 
+Each partition builds its own tree from its ``clk`` pin, and its SRAM clock
+pins hang on the register tree beside their nearest register. The partition's
+timing view gives the delay from ``clk`` to its registers as its clock tree
+delay, about 280 ps for a bank and 250 ps for the sweep at SS. The top builds
+its tree for its own registers first, with the partitions' clock pins held
+off. One buffer beside the banks' clock pins and one beside the sweep's then
+hang on the tree net that brings the partitions' registers nearest the top's
+mean register arrival. Where even the earliest net is too late, buffers in
+series after it hold back the top's own tree. A spine crossing then has its
+flops on both ends clocked at about the same time, which the port budgets
+assume.
+
 Floorplan
 ---------
 

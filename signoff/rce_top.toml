@@ -1,5 +1,5 @@
 # Nechako-RCE top level
-include = "signoff/rce_top.limits.toml"
+include = ["signoff/rce_top.limits.toml", "signoff/rce_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
