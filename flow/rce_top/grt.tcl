@@ -22,27 +22,24 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 report_top_stage grt_first global_routing
 
-# repair
+# Electrical repair only. Timing repair on global routing parasitics took
+# about thirty seconds a move at this level, since every move reroutes, so
+# setup stands from the clock tree stage and hold is repaired on the routed
+# database (eco.tcl).
 set reach {90 70}
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 18 -max_buffer_percent 40 -verbose
-global_route -start_incremental
-detailed_placement -max_displacement $reach
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 
 report_top_stage grt global_routing
 
-# Detailed routing starts only from timing that is nearly met.
+# Detailed routing starts only from setup that is nearly met, and from hold
+# misses that the repair on the routed database can take.
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
-if {$setup_slack < -20 || $hold_slack < 0} {
+if {$setup_slack < -20 || $hold_slack < -40} {
   write_db [file rootname $::env(STAGE_OUTPUT)]_unmet.odb
   error [format "timing at global route is not near closure: setup %.1f ps, hold %.1f ps" \
     $setup_slack $hold_slack]

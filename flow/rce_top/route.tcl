@@ -1,8 +1,9 @@
-# Detailed route and antennas
+# Detailed route and antennas, then hold repair on the routed wires
 
 set top_corners {slow fast}
 set top_tree 1
 source $::env(TOP_FLOW)/open.tcl
+source $::env(TOP_FLOW)/report.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
@@ -19,6 +20,42 @@ set rounds 0
 while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 5} {
   repair_antennas -jumper_only
   detailed_route -verbose 1 -output_drc $reports/route_drc.rpt
+  incr rounds
+}
+
+write_db [file rootname $::env(STAGE_OUTPUT)]_before_eco.odb
+
+# Hold repair on the routed database (ECO)
+#
+# Placement estimates stand in for the nets that repair changes, and the
+# extraction of the routed wires for all others. Hold repair covers the
+# shift paths too, as at the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+set extracted [file rootname $::env(STAGE_OUTPUT)]_route.spef
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $extracted
+foreach corner {slow fast} {
+  read_spef -corner $corner $extracted
+}
+report_top_stage eco_before none
+
+# The global router follows the changes, so that the new buffers' nets and
+# those of any cell that the legalizer moves get guides, and the detailed
+# router takes only those nets again.
+pin_access
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+detailed_placement -max_displacement {20 10}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
+
+set rounds 0
+while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 5} {
+  repair_antennas -jumper_only
+  detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
   incr rounds
 }
 
