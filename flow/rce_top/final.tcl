@@ -6,6 +6,46 @@ source $::env(TOP_FLOW)/open.tcl
 source $::env(TOP_FLOW)/report.tcl
 
 set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Setup repair on the routed database (ECO)
+#
+# The route stage repairs hold only. Where setup on the extracted wires
+# still misses, repair works as there, with placement estimates for the
+# nets that it changes, and the detailed router takes only those again.
+# Extraction in a session of its own, since extraction drops the router's
+# patches from the session's wires, which the database must keep.
+proc extract_apart {database spef} {
+  global platform
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec -ignorestderr openroad -threads $::env(THREADS) -no_init -exit -log [file rootname $spef]_extract.log $script
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+set base [file rootname $::env(STAGE_OUTPUT)]
+estimate_parasitics -placement
+extract_apart $::env(STAGE_INPUT) ${base}_eco.spef
+set setup_slack [sta::worst_slack -max -corner slow]
+puts [format "setup on the routed wires %.1f ps" $setup_slack]
+if {$setup_slack < 5.0} {
+  pin_access
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -verbose
+  detailed_placement -max_displacement {20 10}
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/final_eco_congestion.rpt
+  detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
+}
+
 filler_placement {
   FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R

@@ -23,22 +23,34 @@ while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 5}
   incr rounds
 }
 
-write_db [file rootname $::env(STAGE_OUTPUT)]_before_eco.odb
+set routed [file rootname $::env(STAGE_OUTPUT)]_before_eco.odb
+write_db $routed
 
 # Hold repair on the routed database (ECO)
 #
 # Placement estimates stand in for the nets that repair changes, and the
 # extraction of the routed wires for all others. Hold repair covers the
 # shift paths too, as at the clock tree stage.
-unset_case_analysis [get_ports scan_en]
-set extracted [file rootname $::env(STAGE_OUTPUT)]_route.spef
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $extracted
-foreach corner {slow fast} {
-  read_spef -corner $corner $extracted
+# Extraction in a session of its own, since extraction drops the router's
+# patches from the session's wires, which the database must keep.
+proc extract_apart {database spef} {
+  global platform
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec -ignorestderr openroad -threads $::env(THREADS) -no_init -exit -log [file rootname $spef]_extract.log $script
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
+
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+extract_apart $routed [file rootname $::env(STAGE_OUTPUT)]_route.spef
 report_top_stage eco_before none
 
 # The global router follows the changes, so that the new buffers' nets and
