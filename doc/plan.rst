@@ -438,6 +438,17 @@ the sweep the same figures. The budgets are replaced once from the first
 flat timing with extracted parasitics across both levels, which has not run
 yet.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c77ee73, the last change to ``rtl/`` (the
+simulation assertions wait for the first reset). From then on the RTL and
+the scripts stay as they are, and a change asked for later is made as an ECO
+on the routed database, with any RTL or test change as a patch in ``eco/``.
+Coverage (90% of lines and branches) and the mutant bars (85% of all
+mutants, 70% of control mutants) are met at every level, and the landing
+checks run coverage and mutants at every level.
+
 Verification
 ------------
 

@@ -10,18 +10,15 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
-**Status: not signed off.** Both partitions are routed clean to GDS, and
-their whole `signoff run` passes every layout, timing and deck check in both
-modes at SS and FF with extracted parasitics: placement, grid, routing,
-antennas, power, IR drop, DRC, LVS, equivalence to synthesis and to the RTL,
-crossings, slack, clocks and port skew. Each still fails two checks:
-`gatesim` (from the all-ones start an RTL assertion in the top's free
-buffer fires before the first reset) and `structure` (unread and constant
-ports not yet listed). The top
-is placed but not yet built on the routed partitions, so it has no clock
-tree, routing, GDS or whole run, and flat timing has not run. Every open item
-stands in `signoff/pending`. Figures name their run; the partition figures
-come from `runs/2026-12-22-routed.rst`.
+**Status: not signed off.** Both partitions are signed off: their whole
+`signoff run`, from an empty build folder, ends SIGNOFF PASS
+(`runs/2026-12-22-signoff.rst`). The top is built on their routed views
+through clock tree, routing, hold ECO, fill, GDS and hand-off views. Its
+whole run is not made yet; a partial run of its timing checks and the first
+flat timing across both levels are in `runs/2026-12-22-signoff.rst`, and
+both miss (flat setup -40.1 ps, flat hold -55.8 ps, top port skew 133 ps).
+Every open item stands in `signoff/pending`. The RTL
+is frozen at commit c77ee73. Figures name their run.
 
 ## Targets and results
 
@@ -33,10 +30,10 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Random-ID throughput | at least 4.0 updates a cycle | 4.000 | bench `workload` on RTL, `runs/2026-12-22-bench.rst` |
 | One hot count | at least 1.0 update a cycle | 1.000 | bench `workload` on RTL |
 | Recheck round trip | at most 9 cycles | 7 | bench `workload` on RTL (`RECHECK_MAX`) |
-| Throughput and round trip on netlists | as above | open: the partitions' `gatesim` runs fail from the all-ones start | whole runs, `runs/2026-12-22-routed.rst` |
+| Throughput and round trip on netlists | as above | met on both partitions' final netlists (the bench's workload inside `gatesim`, every start) | whole runs, `runs/2026-12-22-signoff.rst` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff run --only mutants` |
-| Mutants caught, bank | 85%, 70% | 90%, 100% | `signoff run --only mutants`, bench of commit 628f372 before the reset change was merged back in |
-| Mutants caught, sweep | 85%, 70% | 90%, 80% | sweep whole run, `runs/2026-12-22-routed.rst` |
+| Mutants caught, bank | 85%, 70% | 90%, 100% | bank whole run, `runs/2026-12-22-signoff.rst` |
+| Mutants caught, sweep | 85%, 70% | 90%, 80% | sweep whole run, `runs/2026-12-22-signoff.rst` |
 | RTL coverage | 90% of lines and branches | met at the top, bank and sweep | `signoff run --only coverage` (top), whole runs (partitions) |
 | Bank setup slack, placed | within 5% of the period (-59 ps) | +156.1 ps | `runs/2026-12-22-placement.rst` |
 | Sweep setup slack, placed | -59 ps | +237.8 ps | `runs/2026-12-22-placement.rst` |
@@ -47,12 +44,13 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | SLVT share | at most 28% at every level | bank 6.1%, sweep 7.6%, top 0% | `make slvt-check` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top not measured | whole runs, `runs/2026-12-22-routed.rst` |
-| Flat timing across both levels | met in every instance | not run yet | |
-| Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top not yet judged | whole runs, `runs/2026-12-22-signoff.rst`; `make ir-levels` |
+| Flat timing across both levels | met in every instance | func SS setup -40.1 ps, func FF hold -55.8 ps, shift FF hold -24.2 ps (miss) | `make flat-timing`, `runs/2026-12-22-signoff.rst` |
+| Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs, `runs/2026-12-22-signoff.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +7.7 ps, sweep +13.9 ps | whole runs |
 | Port skew at port registers | 5% of the period or 30 ps | bank 28.0 ps, sweep 14.0 ps | whole runs (`clocks`) |
-| Top setup and hold, extracted | not negative | not run yet | |
+| Top setup and hold, extracted | not negative | setup +17.7 ps (SS), hold +2.0 ps (partial run, partitions by their views) | `signoff run --only slack,...`, `runs/2026-12-22-signoff.rst` |
+| Top port skew | 5% of the period | 133 ps (miss, `u_free.free_valid`) | same partial run |
 
 ## Layout of the repository
 
@@ -80,7 +78,7 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks (the test command) |
-| `make bench` | `signoff run --only lock,design,bench,mutants` at every level |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at every level |
 | `make bank-place`, `sweep-place`, `top-place` | a level through detailed placement |
 | `make floorplan-check` | the placed levels against the floorplan and scan targets |
 | `make slvt-check`, `xprop-check`, `scan-check` | SLVT share, four-state reset run, scan shift through every chain |
@@ -89,6 +87,12 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make bank-route`, `sweep-route` | a partition through clock tree, routing and fill to its final database |
 | `make bank-gds`, `sweep-gds`, `bank-views`, `sweep-views` | the partition's GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order) |
 | `make bank-signoff`, `sweep-signoff` | the whole `signoff run` of a partition |
+| `make top-route`, `top-gds`, `top-views` | the top on the routed partitions' views, through clock tree, routing and fill, its GDS with the partitions' and its hand-off views |
+| `make top-bumps` | rewrites `signoff/rce_top.bumps.toml`, the bump feed points of the top's IR check, from its power grid |
+| `make flat-timing` | flat timing of the top with all five partitions, both modes, SS and FF, each instance's SPEF read by path |
+| `make ir-levels` | the static IR drop of each level from its sign-off report, and the top's plus each partition's |
+| `make flat-timing-fault`, `ir-levels-fault` | those two checks on their deliberate faults |
+| `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then the own checks on the routed databases (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
