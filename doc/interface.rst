@@ -299,7 +299,9 @@ Registers are 32 bits wide and read through AHB-Lite. Only word accesses
 addresses and accesses to core registers while the core is in reset or
 clearing complete with an ERROR response (two cycles, as AHB-Lite requires).
 Writes to read-only registers are ignored. Fields not listed read as zero.
-Bursts are taken as single transfers.
+Bursts are taken as single transfers, so ``hburst`` is not read, and every
+``hprot`` level is granted, so ``hprot`` is not read either. ``htrans[1]``
+alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY).
 
 Fabric registers answer with no wait state. Core registers are reached
 through a four-phase handshake into the ``clk`` domain and answer after a few

@@ -101,3 +101,24 @@ reason = "handshake levels and the core-ready level, each through rce_sync"
 scheme = "synchroniser"
 from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write", "u_regs.ack_rdata"]
 reason = "request and read data, held stable across their handshake and sampled through rce_sync once its level is seen"
+
+# ports that the design reads or drives as the interface defines them
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the AHB-Lite slave takes bursts as single transfers and grants every protection level, so hburst and hprot are not read (Nechako-RCE interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) (Nechako-RCE interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[62]", "cmd_data[94]", "cmd_data[126]"]
+reason = "bit 30 of each command lane is reserved and ignored (Nechako-RCE interface, Route commands)"
+
+[[allow]]
+what = "constant_output"
+names = ["free_data[30]", "free_data[31]"]
+reason = "bits 31 and 30 of free_data are zero (Nechako-RCE interface, Free port)"
