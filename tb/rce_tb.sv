@@ -51,6 +51,7 @@ module rce_tb;
   // One count takes an update every cycle. A recheck of another count of
   // the sub-bank may take a slot inside a short window.
   localparam real HOT_FLOOR = 0.9;
+  localparam int ROUND_TRIP_LIMIT = 9;
   localparam string TESTS[12] = '{"workload", "core_reset", "fabric_reset", "revival", "hot", "limits", "queue", "free_tag", "indirect", "rezero", "registers", "soak"};
 
   // generator modes
@@ -1599,8 +1600,8 @@ module rce_tb;
     if (figure_hot < 1.0) begin
       fail($sformatf("hot_updates_per_cycle %0.3f, target at least 1.0", figure_hot));
     end
-    if (round_trip[7:0] > 9) begin
-      fail($sformatf("recheck_round_trip_cycles %0d, target at most 9", round_trip[7:0]));
+    if (round_trip[7:0] > ROUND_TRIP_LIMIT) begin
+      fail($sformatf("recheck_round_trip_cycles %0d, target at most %0d", round_trip[7:0], ROUND_TRIP_LIMIT));
     end
     if (round_trip[7:0] == 0) begin
       fail("RECHECK_MAX reads 0 after a run of rechecks");
@@ -3521,10 +3522,11 @@ module rce_tb;
   task automatic registers_after();
     logic [31:0] data;
     int advances_before;
+    int id;
 
     // RECHECK_MAX clears on a write once no recheck runs
     reg_read(REG_RECHECK_MAX, data);
-    if (data == 0 || data[31:8] != 0) begin
+    if (data == 0 || data > ROUND_TRIP_LIMIT) begin
       fail($sformatf("RECHECK_MAX 0x%08h after rechecks", data));
     end
     reg_write(REG_RECHECK_MAX, 32'h0);
@@ -3538,6 +3540,22 @@ module rce_tb;
     $display("NOTE %0d advances with EPOCH_INTERVAL 0", ep_advances - advances_before);
     if (ep_advances - advances_before < 16) begin
       fail($sformatf("only %0d advances with EPOCH_INTERVAL 0", ep_advances - advances_before));
+    end
+
+    // one recheck after a quiet stretch
+    // The stretch outlasts the 255 cycles that the field can hold.
+    id = fresh_id(4096, 8192);
+    cycles(600);
+    reg_expect(REG_RECHECK_MAX, 0, "RECHECK_MAX with no recheck since its clear");
+    reg_write(REG_EPOCH_INTERVAL, 16);
+    send(command(lane(id, 1)));
+    send(command(lane(id, -1)));
+    wait_freed(id);
+    reg_write(REG_EPOCH_INTERVAL, 32'hFFFF);
+    reg_read(REG_RECHECK_MAX, data);
+    $display("NOTE RECHECK_MAX %0d after one recheck", data);
+    if (data == 0 || data > ROUND_TRIP_LIMIT) begin
+      fail($sformatf("RECHECK_MAX 0x%08h after one recheck that followed a quiet stretch", data));
     end
   endtask
 
