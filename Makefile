@@ -83,11 +83,11 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
-	$(MAKE) floorplan-check slvt-check xprop-check CHECK_STAGE=final
+	$(MAKE) floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final
 	$(MAKE) -j2 scan-check CHECK_STAGE=final
 	$(MAKE) -j2 flat-timing FLAT_THREADS=4
 	$(MAKE) ir-levels
-	$(MAKE) floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault ir-levels-fault CHECK_STAGE=final
+	$(MAKE) floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault ir-levels-fault wells-fault CHECK_STAGE=final
 
 clean:
 	rm -rf $(BUILD)/*

@@ -140,6 +140,124 @@ if {[llength $unannotated]} {
   fail "parasitics $mode $corner: [llength $unannotated] drivers or loads unannotated, see $out/annotation.rpt"
 }
 
+# Port budgets as used, in the functional mode
+#
+# For each partition port, the delay outside the partition as the flat
+# timing sees it, against the instance's mean register clock arrival, as the
+# partition's constraints count it: for an input the data's arrival at the
+# port's loads inside, and for an output the time that the top's register
+# leaves after the port's driver inside (the period plus the mean, less the
+# required time there). Setup figures are the latest, hold figures the
+# earliest. A port that the flat design leaves unread or undriven has none.
+# Each group keeps its worst port over the instances of its partition.
+proc mean_register_arrival {instance} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet $instance/*/CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival < -1e6} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc inside_pins {instance port direction} {
+  set net [get_nets -quiet $instance/$port]
+  if {![llength $net]} {
+    return {}
+  }
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} continue
+    if {![string match $instance/* [get_full_name $pin]]} continue
+    if {[get_property $pin direction] eq $direction} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  set budget [dict create]
+  set read 0
+  foreach instance [dict keys $parasitics] {
+    set level [expr {[string match u_bank* $instance] ? "rce_bank" : "rce_sweep"}]
+    set mean [mean_register_arrival $instance]
+    if {$mean eq ""} {
+      fail "budget $mode $corner: no register clock arrival in $instance"
+      continue
+    }
+    puts [format "%s registers' mean clock arrival %.1f ps" $instance $mean]
+    foreach hier [get_pins $instance/*] {
+      set port [string range [get_full_name $hier] [string length $instance/] end]
+      if {$port in {clk VDD VSS}} continue
+      set direction [get_property $hier direction]
+      set group "[lindex [split [regsub {\[.*} $port {}] _] 0] $direction"
+      set late ""
+      set early ""
+      if {$direction eq "input"} {
+        foreach pin [inside_pins $instance $port input] {
+          set max [get_property $pin arrival_max_fall]
+          foreach value [list [get_property $pin arrival_max_rise] $max] {
+            if {$value ne "" && $value > -1e6 && ($late eq "" || $value - $mean > $late)} {
+              set late [expr {$value - $mean}]
+            }
+          }
+          foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] {
+            if {$value ne "" && $value < 1e6 && ($early eq "" || $value - $mean < $early)} {
+              set early [expr {$value - $mean}]
+            }
+          }
+        }
+      } else {
+        foreach pin [inside_pins $instance $port output] {
+          set arrival [get_property $pin arrival_max_rise]
+          set slack [get_property $pin slack_max]
+          if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+            set late [expr {$period + $mean - ($arrival + $slack)}]
+          }
+          set arrival [get_property $pin arrival_min_rise]
+          set slack [get_property $pin slack_min]
+          if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+            set early [expr {$mean - ($arrival - $slack)}]
+          }
+        }
+      }
+      if {$late eq "" && $early eq ""} continue
+      incr read
+      set key "$level $group"
+      foreach {field value worse} [list late $late max early $early min] {
+        if {$value eq ""} continue
+        if {![dict exists $budget $key $field] ||
+            [tcl::mathfunc::$worse [dict get $budget $key $field] $value] == $value} {
+          dict set budget $key $field $value
+          dict set budget $key ${field}_port $instance/$port
+        }
+      }
+    }
+  }
+  if {!$read} {
+    fail "budget $mode $corner: no partition port read"
+  }
+  set channel [open $out/budget.txt w]
+  puts $channel [format "# %-22s %10s %-34s %10s %s" "partition group dir" latest port earliest port]
+  foreach key [lsort [dict keys $budget]] {
+    set entry [dict get $budget $key]
+    set late [expr {[dict exists $entry late] ? [format %.1f [dict get $entry late]] : "-"}]
+    set early [expr {[dict exists $entry early] ? [format %.1f [dict get $entry early]] : "-"}]
+    set late_port [expr {[dict exists $entry late_port] ? [dict get $entry late_port] : "-"}]
+    set early_port [expr {[dict exists $entry early_port] ? [dict get $entry early_port] : "-"}]
+    puts $channel [format "%-24s %10s %-34s %10s %s" $key $late $late_port $early $early_port]
+  }
+  close $channel
+  puts "port budgets as used: $out/budget.txt ($read ports)"
+}
+
 # verdict
 foreach {name slack} [list setup $setup_slack hold $hold_slack] {
   if {$slack < 0} {
