@@ -344,15 +344,22 @@ Clock gates are instantiated in the RTL per pipeline group, behind
 
 Each partition builds its own tree from its ``clk`` pin, and its SRAM clock
 pins hang on the register tree beside their nearest register. The partition's
-timing view gives the delay from ``clk`` to its registers as its clock tree
-delay, about 280 ps for a bank and 250 ps for the sweep at SS. The top builds
-its tree for its own registers first, with the partitions' clock pins held
-off. One buffer beside the banks' clock pins and one beside the sweep's then
-hang on the tree net that brings the partitions' registers nearest the top's
-mean register arrival. Where even the earliest net is too late, buffers in
-series after it hold back the top's own tree. A spine crossing then has its
-flops on both ends clocked at about the same time, which the port budgets
-assume.
+timing view gives the delay from ``clk`` to its registers as a minimum and a
+maximum clock tree path, and the top takes their mean as the partition's
+insertion delay: 186 ps for a bank and 154 ps for the sweep at SS. These hold
+for a sharp edge at the pin, so each partition's clock pin gets a buffer of its
+own right outside it. A single buffer for the four banks drove 88 fF through
+the wires from their pins to their root buffers, which the view's 4.5 fF pin
+capacitance leaves out, and flat timing then found the bank registers about
+100 ps after the top's.
+
+The top builds its tree for its own registers first, with the partitions'
+clock pins held off. One buffer for the banks and one for the sweep, each
+driving the pin buffers of its partitions, then hang on the tree net that
+brings the partitions' registers nearest the top's mean register arrival.
+Where even the earliest net is too late, buffers in series after it hold back
+the top's own tree. A spine crossing then has its flops on both ends clocked
+at about the same time, which the port budgets assume.
 
 Floorplan
 ---------

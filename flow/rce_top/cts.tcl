@@ -204,6 +204,41 @@ foreach iterm $partition_pins {
   dict lappend groups $master $iterm
   puts [format "%s clock tree delay %.1f ps" [$inst getName] [dict get $insertion [$inst getName]]]
 }
+# Each partition's clock pin gets a buffer of its own right outside it.
+# In the first routed top one buffer drove the four banks' pins over 88 fF,
+# with the wire from each pin to the bank's root buffer, which the view's
+# 4.5 fF pin capacitance leaves out: flat timing read 104 ps from that
+# buffer through each bank's root buffer, against 17 ps for the root buffer
+# in the bank's own run, and the bank registers came about 100 ps after
+# the top's.
+proc pin_buffer {iterm net} {
+  global block
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_$name]
+  set local [odb::dbNet_create $block clknet_$name]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
+  # just outside the partition's edge nearest the pin
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set edge [$inst getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set gaps [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] \
+    [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 {set x [expr {[$edge xMin] - $step}]}
+    1 {set x [expr {[$edge xMax] + $step / 4}]}
+    2 {set y [expr {[$edge yMin] - $step}]}
+    3 {set y [expr {[$edge yMax] + $step / 4}]}
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set buffers {}
 dict for {master pins} $groups {
   set x 0
@@ -218,7 +253,7 @@ dict for {master pins} $groups {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
-    $iterm connect $net
+    pin_buffer $iterm $net
   }
   $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
   $buffer setPlacementStatus PLACED

@@ -46,11 +46,90 @@ if {$setup_slack < 5.0} {
   detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
 }
 
+# Supply via arrays (ECO)
+#
+# pdngen stacks 14 cuts across an M8 or M9 strap, so the stacks' M6 pads
+# stood 1.5 um tall and their M7 pads 1.5 um wide, where the deck allows
+# 640 nm (M6.W.2, M7.W.2: 707 markers in the first top's sampled windows).
+# Each such array keeps at most five cuts that way, centred where it was,
+# so that every pad shrinks inside its old outline and no routed wire
+# comes nearer to it.
+proc pad_extents {via} {
+  set m6 0
+  set m7 0
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    switch [$layer getName] {
+      M6 {set m6 [expr {max($m6, [$box yMax] - [$box yMin])}]}
+      M7 {set m7 [expr {max($m7, [$box xMax] - [$box xMin])}]}
+    }
+  }
+  return [list $m6 $m7]
+}
+
+set widest [ord::microns_to_dbu 0.64]
+set trimmed {}
+set count 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams]} continue
+      lassign [pad_extents $via] m6 m7
+      if {$m6 <= $widest && $m7 <= $widest} continue
+      set name [$via getName]
+      if {![dict exists $trimmed $name]} {
+        set params [$via getViaParams]
+        if {$m6 > $widest} {
+          $params setNumCutRows [expr {min([$params getNumCutRows], 5)}]
+        }
+        if {$m7 > $widest} {
+          $params setNumCutCols [expr {min([$params getNumCutCols], 5)}]
+        }
+        set narrow [odb::dbVia_create $block ${name}_narrow]
+        $narrow setViaParams $params
+        lassign [pad_extents $narrow] m6 m7
+        if {$m6 > $widest || $m7 > $widest} {
+          error "$name has pads wider than 640 nm with five cuts"
+        }
+        dict set trimmed $name $narrow
+      }
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $trimmed $name] $x $y $type
+      incr count
+    }
+  }
+}
+puts "supply via arrays narrowed: $count, of [dict size $trimmed] kinds"
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
 filler_placement {
   FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
 }
 global_connect
+
+# Partition outputs that nothing reads leave the netlist. The sweep drives
+# fre_data[31:30] from one tie cell inside it, so two nets of their own at
+# the top were shorted together in the layout.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "[$inst getName]/[[$iterm getMTerm] getName] drives nothing: [$net getName] removed"
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+}
 
 # checks
 check_placement -verbose

@@ -15,6 +15,66 @@ foreach {layer adjustment} {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Ports clear of the partitions
+#
+# The pin placer packs each edge's group from the end of its channel, so the
+# first pin sat 40 nm from a bank's edge, and the router left an M4 spacing
+# and an end-of-line marker between it and the bank's obstruction. A group
+# that starts within 0.5 um of a partition moves along its edge by whole
+# pin pitches, where the other end has the room. This is done once the
+# cells are placed, which a change of the pins' places before placement
+# would reshuffle.
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu 0.5]
+set die [$block getDieArea]
+set edges {}
+foreach row [port_pins] {
+  dict lappend edges [lindex $row 0] $row
+}
+dict for {edge rows} $edges {
+  set rows [lsort -integer -index 1 $rows]
+  set first [lindex $rows 0 1]
+  set last [lindex $rows end 1]
+  # the partitions' extents along this edge, for those that touch it
+  set below -1
+  set above -1
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    switch $edge {
+      north {set touch [expr {[$die yMax] - [$box yMax]}]; set low [$box xMin]; set high [$box xMax]}
+      south {set touch [expr {[$box yMin] - [$die yMin]}]; set low [$box xMin]; set high [$box xMax]}
+      west {set touch [expr {[$box xMin] - [$die xMin]}]; set low [$box yMin]; set high [$box yMax]}
+      east {set touch [expr {[$die xMax] - [$box xMax]}]; set low [$box yMin]; set high [$box yMax]}
+    }
+    if {$touch > $clearance} continue
+    if {$high <= $first && $high > $below} {set below $high}
+    if {$low >= $last && ($above < 0 || $low < $above)} {set above $low}
+  }
+  if {$below < 0 || $above < 0} continue
+  set pitch [expr {[lindex $rows 1 1] - $first}]
+  set shift 0
+  if {$first - $below < $clearance} {
+    set shift [expr {int(ceil(double($clearance - ($first - $below)) / $pitch)) * $pitch}]
+  } elseif {$above - $last < $clearance} {
+    set shift [expr {-int(ceil(double($clearance - ($above - $last)) / $pitch)) * $pitch}]
+  }
+  if {$shift == 0} continue
+  if {$first + $shift - $below < $clearance || $above - ($last + $shift) < $clearance} {
+    error "the $edge pins have no room to clear the partitions"
+  }
+  foreach row $rows {
+    lassign $row edge position name layer x y box
+    set dx [expr {$edge in {north south} ? $shift : 0}]
+    set dy [expr {$edge in {north south} ? 0 : $shift}]
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+      -location [list [microns [expr {$x + $dx}]] [microns [expr {$y + $dy}]]] \
+      -pin_size [list [microns [$box getDX]] [microns [$box getDY]]]
+  }
+  puts [format "%s pins moved %.3f um along the edge" $edge [microns $shift]]
+}
+write_pin_order $::env(PIN_ORDER)
+
 set reports $::env(REPORTS)
 file mkdir $reports
 pin_access

@@ -68,3 +68,43 @@ proc microns {value} {
 proc box {name} {
   return [[[ord::get_db_block] findInst $name] getBBox]
 }
+
+# Each port's edge, the position along that edge (dbu), its layer and its
+# pin box
+proc port_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMax] == [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+    } elseif {[$box xMin] == [$die xMin]} {
+      set edge west
+    } else {
+      set edge east
+    }
+    set position [expr {$edge in {north south} ? $x : $y}]
+    lappend rows [list $edge $position [$bterm getName] [[$box getTechLayer] getName] $x $y $box]
+  }
+  return $rows
+}
+
+# pin order file, edge by edge along each edge
+proc write_pin_order {path} {
+  set order_file [open $path w]
+  puts $order_file [format "# %-22s %-6s %-5s %10s %10s" pin edge layer x_um y_um]
+  foreach row [lsort -index 0 [lsort -integer -index 1 [port_pins]]] {
+    lassign $row edge position name layer x y
+    puts $order_file [format "%-24s %-6s %-5s %10.3f %10.3f" $name $edge $layer [microns $x] [microns $y]]
+  }
+  close $order_file
+}

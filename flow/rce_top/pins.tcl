@@ -57,33 +57,6 @@ foreach bterm [$block getBTerms] {
 place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 0 \
   -min_distance 2 -min_distance_in_tracks
 
-# pin order file, edge by edge along each edge
-set die [$block getDieArea]
-set rows {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pin [lindex [$bterm getBPins] 0]
-  set box [lindex [$pin getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[$box yMax] == [$die yMax]} {
-    lappend rows [list north $x [$bterm getName] [[$box getTechLayer] getName] $x $y]
-  } elseif {[$box yMin] == [$die yMin]} {
-    lappend rows [list south $x [$bterm getName] [[$box getTechLayer] getName] $x $y]
-  } elseif {[$box xMin] == [$die xMin]} {
-    lappend rows [list west $y [$bterm getName] [[$box getTechLayer] getName] $x $y]
-  } else {
-    lappend rows [list east $y [$bterm getName] [[$box getTechLayer] getName] $x $y]
-  }
-}
-set order_file [open $::env(PIN_ORDER) w]
-puts $order_file [format "# %-22s %-6s %-5s %10s %10s" pin edge layer x_um y_um]
-foreach row [lsort -index 0 [lsort -integer -index 1 $rows]] {
-  lassign $row edge position name layer x y
-  puts $order_file [format "%-24s %-6s %-5s %10.3f %10.3f" $name $edge $layer [microns $x] [microns $y]]
-}
-close $order_file
+write_pin_order $::env(PIN_ORDER)
 
 write_db $::env(STAGE_OUTPUT)

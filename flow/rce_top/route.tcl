@@ -56,9 +56,15 @@ report_top_stage eco_before none
 # The global router follows the changes, so that the new buffers' nets and
 # those of any cell that the legalizer moves get guides, and the detailed
 # router takes only those nets again.
+# Slew first: in the first routed top, 36 pins were over 0.32 ns on the
+# extracted wires (the worst on the net of a wire buffer that repair had
+# placed at global route), so the extracted wires get their buffers here.
+# A hold margin of 5 ps left the final stage's report at -7.2 ps, so it
+# is 12.
 pin_access
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
 detailed_placement -max_displacement {20 10}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
