@@ -109,6 +109,224 @@ uncertainty, which a port buffer and a flop use only a small part of.
 In the shift mode (10,000 ps) the scan ports get half the period, 5,000 ps,
 and the other ports keep the shares above.
 
-These are the budgets before the rebudget. They are replaced once from the
-first flat timing with extracted parasitics across both levels, and both sets
-are kept.
+These are the budgets before the rebudget. They are replaced once from flat
+timing with extracted parasitics across both levels, and both sets are kept.
+
+Delays as the first flat timing used them
+-----------------------------------------
+
+The first flat timing of the top with all five partitions (``make
+flat-timing`` on the first routed top, ``runs/2026-12-23-top.rst``) gives, for
+each group of partition ports, the delay outside the partition against the
+instance's mean register clock arrival, as the constraints count it. The
+latest figure is the largest over the group's ports and the instances at SS,
+and the earliest the smallest at FF. An output's figures are the delays that
+its constraint would need to match the top: the period plus the mean arrival,
+less the time required at the port's driver. The scan ports are timed in the
+functional mode too, on the spine budget, though they carry data only in
+the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Group
+     - Direction
+     - Maximum before (ps)
+     - Latest used, SS (ps)
+     - Minimum before (ps)
+     - Earliest used, FF (ps)
+   * - ``rce_bank``
+     - ans
+     - output
+     - 188
+     - +244
+     - -12
+     - +49
+   * - ``rce_bank``
+     - clear
+     - output
+     - 188
+     - +233
+     - -12
+     - +73
+   * - ``rce_bank``
+     - evt
+     - input
+     - 235
+     - +69
+     - 24
+     - -66
+   * - ``rce_bank``
+     - evt
+     - output
+     - 188
+     - +221
+     - -12
+     - +43
+   * - ``rce_bank``
+     - rck
+     - input
+     - 235
+     - +174
+     - 24
+     - -64
+   * - ``rce_bank``
+     - reg
+     - input
+     - 235
+     - +237
+     - 24
+     - -43
+   * - ``rce_bank``
+     - reg
+     - output
+     - 188
+     - +250
+     - -12
+     - +56
+   * - ``rce_bank``
+     - rst
+     - input
+     - 235
+     - +220
+     - 24
+     - -32
+   * - ``rce_bank``
+     - scan
+     - input
+     - 235
+     - +756
+     - 24
+     - -25
+   * - ``rce_bank``
+     - scan
+     - output
+     - 188
+     - +986
+     - -12
+     - +140
+   * - ``rce_bank``
+     - upd
+     - input
+     - 235
+     - +142
+     - 24
+     - -95
+   * - ``rce_bank``
+     - upd
+     - output
+     - 188
+     - +432
+     - -12
+     - +113
+   * - ``rce_sweep``
+     - ans
+     - input
+     - 235
+     - +141
+     - 24
+     - -42
+   * - ``rce_sweep``
+     - clear
+     - output
+     - 188
+     - +187
+     - -12
+     - +43
+   * - ``rce_sweep``
+     - ep
+     - input
+     - 235
+     - +223
+     - 24
+     - -5
+   * - ``rce_sweep``
+     - ep
+     - output
+     - 188
+     - +240
+     - -12
+     - +85
+   * - ``rce_sweep``
+     - evt
+     - input
+     - 235
+     - +111
+     - 24
+     - -20
+   * - ``rce_sweep``
+     - evt
+     - output
+     - 188
+     - +211
+     - -12
+     - +44
+   * - ``rce_sweep``
+     - fre
+     - input
+     - 235
+     - +188
+     - 24
+     - +78
+   * - ``rce_sweep``
+     - fre
+     - output
+     - 188
+     - +329
+     - -12
+     - +30
+   * - ``rce_sweep``
+     - rck
+     - output
+     - 188
+     - +893
+     - -12
+     - +41
+   * - ``rce_sweep``
+     - reg
+     - input
+     - 235
+     - +281
+     - 24
+     - -10
+   * - ``rce_sweep``
+     - reg
+     - output
+     - 188
+     - +214
+     - -12
+     - +38
+   * - ``rce_sweep``
+     - rst
+     - input
+     - 235
+     - +236
+     - 24
+     - +43
+   * - ``rce_sweep``
+     - scan
+     - input
+     - 235
+     - +738
+     - 24
+     - +21
+   * - ``rce_sweep``
+     - scan
+     - output
+     - 188
+     - +824
+     - -12
+     - +127
+
+Outputs take up to 432 ps (the bank's ``upd_credit``) against 188 ps, and
+the earliest inputs arrive 95 ps before the partition's mean clock at FF
+(the bank's ``upd_delta``) where the minimum allows 24 ps after it. Both
+follow from the first top's clock balance, which clocked every partition
+about 100 ps after the top's own registers: a late mean arrival lengthens
+every output's figure and shortens every input's. The second top drives
+each partition's clock pin from a buffer of its own to remove that offset,
+so the budgets are not replaced from these figures. They will be set once
+from the flat timing of a top whose partitions are clocked with its own
+registers, and then frozen, and this table keeps the first figures beside
+the ones before.

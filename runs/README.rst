@@ -111,5 +111,36 @@ counts are empty where the run stopped before routing.
      - 23,424
      - ``2026-12-22-routed.rst``
 
+   * - top routed, first whole sign-off
+     - ``rce_top``
+     - final, GDS, whole run
+     - +17.7
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 2 router markers; 707 judged DRC markers
+     - 21,748 of its own
+     - ``2026-12-23-top.rst``
+   * - top, pins moved before placement
+     - ``rce_top``
+     - global route (stopped at its gate)
+     - -579.2
+     - -9,001.8
+     - -249.1 (FF)
+     - 0
+     -
+     - 21,453 of its own
+     - ``2026-12-23-top.rst``
+   * - second top, before its ECO
+     - ``rce_top``
+     - detailed route
+     - +7.2
+     - 0
+     - -57.4 (FF)
+     - 0
+     - 0 router markers
+     - 21,949 of its own
+     - ``2026-12-23-top.rst``
+
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -12,13 +12,19 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 **Status: not signed off.** Both partitions are signed off: their whole
 `signoff run`, from an empty build folder, ends SIGNOFF PASS
-(`runs/2026-12-22-signoff.rst`). The top is built on their routed views
-through clock tree, routing, hold ECO, fill, GDS and hand-off views. Its
-whole run is not made yet; a partial run of its timing checks and the first
-flat timing across both levels are in `runs/2026-12-22-signoff.rst`, and
-both miss (flat setup -40.1 ps, flat hold -55.8 ps, top port skew 133 ps).
-Every open item stands in `signoff/pending`. The RTL
-is frozen at commit c77ee73. Figures name their run.
+(`runs/2026-12-22-signoff.rst`). The top's first whole run, on its first
+routed database, ends SIGNOFF FAIL (`runs/2026-12-23-top.rst`): clock port
+skew, slew, DRC on the supply via arrays, the router's markers at one AHB
+pin, an LVS short, IR and the structure allowances were open, and its
+other failures were rows of the pending list that it found passing. A
+second top with fixes for the design's share of these is routed, and no
+whole run has judged it yet. Two of the top's checks cannot serve this
+design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts each
+partition's power on one node at its centre, and `lvs` counts only the top
+cell's own taps for its n-wells. `make ir-levels` and `make wells-check`
+stand in for them. Flat timing across both levels misses on the first top.
+Every open item stands in `signoff/pending`. The RTL is frozen at commit
+c77ee73. Figures name their run.
 
 ## Targets and results
 
@@ -44,13 +50,15 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | SLVT share | at most 28% at every level | bank 6.1%, sweep 7.6%, top 0% | `make slvt-check` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top not yet judged | whole runs, `runs/2026-12-22-signoff.rst`; `make ir-levels` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.75%, VSS 6.77% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the top's first whole run, `runs/2026-12-23-top.rst` |
 | Flat timing across both levels | met in every instance | func SS setup -40.1 ps, func FF hold -55.8 ps, shift FF hold -24.2 ps (miss) | `make flat-timing`, `runs/2026-12-22-signoff.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs, `runs/2026-12-22-signoff.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +7.7 ps, sweep +13.9 ps | whole runs |
 | Port skew at port registers | 5% of the period or 30 ps | bank 28.0 ps, sweep 14.0 ps | whole runs (`clocks`) |
-| Top setup and hold, extracted | not negative | setup +17.7 ps (SS), hold +2.0 ps (partial run, partitions by their views) | `signoff run --only slack,...`, `runs/2026-12-22-signoff.rst` |
-| Top port skew | 5% of the period | 133 ps (miss, `u_free.free_valid`) | same partial run |
+| Top setup and hold, extracted | not negative | setup +17.7 ps (SS), hold +2.0 ps (partitions by their views) | top's first whole run, `runs/2026-12-23-top.rst` |
+| Top port skew | 5% of the period | 133 ps (miss, `u_free.free_valid`) | top's first whole run |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | top's first whole run (`gatesim`) |
 
 ## Layout of the repository
 
@@ -90,8 +98,9 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make top-route`, `top-gds`, `top-views` | the top on the routed partitions' views, through clock tree, routing and fill, its GDS with the partitions' and its hand-off views |
 | `make top-bumps` | rewrites `signoff/rce_top.bumps.toml`, the bump feed points of the top's IR check, from its power grid |
 | `make flat-timing` | flat timing of the top with all five partitions, both modes, SS and FF, each instance's SPEF read by path |
-| `make ir-levels` | the static IR drop of each level from its sign-off report, and the top's plus each partition's |
-| `make flat-timing-fault`, `ir-levels-fault` | those two checks on their deliberate faults |
+| `make ir-levels` | the static IR drop of each level from its sign-off report, the top's read over its own cells from the run's voltage map, and the top's plus each partition's (stands in for the top's `ir` check) |
+| `make wells-check` | every n-well of the top's GDS holds a tap at some level of the hierarchy (stands in for the top's `lvs` wells item) |
+| `make flat-timing-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
 | `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then the own checks on the routed databases (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
