@@ -142,4 +142,13 @@ The second top keeps the first one's placement and changes what follows:
      - 21,949
 
 Detailed routing ended with no marker. The ECO then repaired 29 slew misses
-(21 buffers) and added 49 hold buffers.
+(21 buffers) and added 49 hold buffers, and its detailed route stopped in its
+third pass::
+
+    [ERROR DRT-1231] Pin g_bank\[3\].u_link.upd_index\[2\]$_DFF_P_/D does not have access point
+
+That register was not one that the ECO had changed. The ECO now clears the
+detailed wires of every signal net of a cell within 1.5 um of a new or moved
+cell and keeps their guides, so that the router takes them again (824 cells,
+3,208 nets). It was run again on the saved ``route_before_eco.odb`` with the
+ECO part of ``route.tcl``, which is what the stage would do from its start.
