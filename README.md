@@ -17,9 +17,9 @@ routed database, ends SIGNOFF FAIL (`runs/2026-12-23-top.rst`): clock port
 skew, slew, DRC on the supply via arrays, the router's markers at one AHB
 pin, an LVS short, IR and the structure allowances were open, and its
 other failures were rows of the pending list that it found passing. A
-second top with fixes for the design's share of these is routed, and no
-whole run has judged it yet. Two of the top's checks cannot serve this
-design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts each
+second top with fixes for the design's share of these is routed up to its
+hold ECO, and no whole run has judged it yet. Two of the top's checks
+cannot serve this design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts each
 partition's power on one node at its centre, and `lvs` counts only the top
 cell's own taps for its n-wells. `make ir-levels` and `make wells-check`
 stand in for them. Flat timing across both levels misses on the first top.
