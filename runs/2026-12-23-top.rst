@@ -40,6 +40,8 @@ The open checks and what they found::
 - The unread inputs and constant outputs are those that the interface leaves
   unread or zero. They are now under ``[[allow]]`` with the interface's
   words, and the interface says that ``hburst`` and ``hprot`` are not read.
+  ``signoff run --only lock,design,structure`` on the same database then
+  passed every structure item (``note: unread inputs that are listed: 12``).
 - The M6 and M7 markers sit on the pads of pdngen's supply via arrays, 14
   cuts across an M8 or M9 strap, whose M6 pads stand 1.5 um tall and whose
   M7 pads are 1.5 um wide. The final stage now narrows each such array to

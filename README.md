@@ -15,7 +15,7 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 (`runs/2026-12-22-signoff.rst`). The top's first whole run, on its first
 routed database, ends SIGNOFF FAIL (`runs/2026-12-23-top.rst`): clock port
 skew, slew, DRC on the supply via arrays, the router's markers at one AHB
-pin, an LVS short, IR and the structure allowances were open, and its
+pin, an LVS short, IR and the structure allowances (since passed) were open, and its
 other failures were rows of the pending list that it found passing. A
 second top with fixes for the design's share of these is routed up to its
 hold ECO, and no whole run has judged it yet. Two of the top's checks
