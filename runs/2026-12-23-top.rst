@@ -71,7 +71,9 @@ The open checks and what they found::
   addressed yet.
 
 The macros check found no ``rce_bank_slow.lib`` because the partitions'
-views were being rewritten (with the same content) while it ran.
+views were being rewritten (with the same content) while it ran. Run again
+alone (``signoff run --only macros``), it passed every item but its stale
+pending row, which is gone.
 
 Flat timing on the first top
 ----------------------------
