@@ -151,8 +151,10 @@ third pass::
 
     [ERROR DRT-1231] Pin g_bank\[3\].u_link.upd_index\[2\]$_DFF_P_/D does not have access point
 
-That register was not one that the ECO had changed. The ECO now clears the
+A second attempt, on the saved ``route_before_eco.odb``, first cleared the
 detailed wires of every signal net of a cell within 1.5 um of a new or moved
-cell and keeps their guides, so that the router takes them again (824 cells,
-3,208 nets). It was run again on the saved ``route_before_eco.odb`` with the
-ECO part of ``route.tcl``, which is what the stage would do from its start.
+cell (824 cells, 3,208 nets) and kept their guides. It stopped at the same
+pin in the same pass, so the cause is that register's own pin access after
+the ECO's legalization, not the wires around it, and the clearing was taken
+out again. The second top therefore has no routed database after its ECO,
+and no final stage, GDS or sign-off run.

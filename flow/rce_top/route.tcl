@@ -62,52 +62,11 @@ report_top_stage eco_before none
 # A hold margin of 5 ps left the final stage's report at -7.2 ps, so it
 # is 12.
 pin_access
-set block [ord::get_db_block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
 detailed_placement -max_displacement {20 10}
 check_placement -verbose
-
-# The second top's ECO route stopped in its third pass with DRT-1231 (no
-# access point) on a register's pin beside the new buffers, a net that the
-# ECO had not touched. Every signal net of a cell within 1.5 um of a new or
-# moved cell loses its detailed wires and keeps its guides, so that the
-# router takes it again from the new pin access.
-set reach [ord::microns_to_dbu 1.5]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
-    set box [$inst getBBox]
-    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-}
-set cleared {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach area $changed {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        dict set cleared [$net getName] $net
-      }
-      break
-    }
-  }
-}
-dict for {name net} $cleared {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "ECO: [llength $changed] cells new or moved, [dict size $cleared] nets' wires cleared"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
 
