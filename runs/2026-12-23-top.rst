@@ -154,7 +154,8 @@ third pass::
 A second attempt, on the saved ``route_before_eco.odb``, first cleared the
 detailed wires of every signal net of a cell within 1.5 um of a new or moved
 cell (824 cells, 3,208 nets) and kept their guides. It stopped at the same
-pin in the same pass, so the cause is that register's own pin access after
-the ECO's legalization, not the wires around it, and the clearing was taken
-out again. The second top therefore has no routed database after its ECO,
+pin in the same pass, and the clearing was taken out again. A rerun of the
+ECO's repair steps alone shows no new or moved cell within 2 um of that
+register, so the access points are most likely blocked by other nets' wires
+over the pin once the hold repair changes its ``D`` net. The second top therefore has no routed database after its ECO,
 and no final stage, GDS or sign-off run.
