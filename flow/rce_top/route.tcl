@@ -68,6 +68,25 @@ repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
 detailed_placement -max_displacement {20 10}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Every signal net's wires go and its guides stay, so that the detailed
+# router routes the whole top again from the guides. Routed in place, the
+# second top's ECO stopped twice in the third pass with DRT-1231 (a
+# register's D pin without access point, with no new or moved cell within
+# 2 um of it), and a pass over the routed top takes as long as one from the
+# guides.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets cleared, guides kept"
 detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
 
 set rounds 0
