@@ -39,11 +39,31 @@ puts [format "setup on the routed wires %.1f ps" $setup_slack]
 if {$setup_slack < 5.0} {
   pin_access
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10 -verbose
+  # Buffer removal is left out: on the second top its move crashed the
+  # session (a segmentation fault in the slack estimate after removal).
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
   detailed_placement -max_displacement {20 10}
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/final_eco_congestion.rpt
+  # every signal net's wires go and the guides stay, as in the route
+  # stage's ECO, where a route over the routed wires stopped with DRT-1231
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "ECO: wires of $cleared nets cleared, guides kept"
   detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
+  set rounds 0
+  while {[check_antennas -report_file $reports/final_eco_antennas.rpt] && $rounds < 5} {
+    repair_antennas -jumper_only
+    detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
+    incr rounds
+  }
 }
 
 # Supply via arrays (ECO)
