@@ -330,3 +330,213 @@ so the budgets are not replaced from these figures. They will be set once
 from the flat timing of a top whose partitions are clocked with its own
 registers, and then frozen, and this table keeps the first figures beside
 the ones before.
+Delays as the second flat timing used them
+------------------------------------------
+
+The flat timing of the second routed top (``make flat-timing`` at commit
+5c5de05, ``runs/2026-12-23-top.rst``), in which each partition clock pin has
+a buffer of its own, gives the same figures as above. Its partitions'
+registers came within -7.6 to +3.4 ps of the top's mean at the clock tree
+stage, so these figures no longer carry the late partition clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Group
+     - Direction
+     - Maximum before (ps)
+     - Latest used, SS (ps)
+     - Minimum before (ps)
+     - Earliest used, FF (ps)
+   * - ``rce_bank``
+     - ans
+     - output
+     - 188
+     - +225
+     - -12
+     - +19
+   * - ``rce_bank``
+     - clear
+     - output
+     - 188
+     - +189
+     - -12
+     - +45
+   * - ``rce_bank``
+     - evt
+     - input
+     - 235
+     - +105
+     - 24
+     - -20
+   * - ``rce_bank``
+     - evt
+     - output
+     - 188
+     - +196
+     - -12
+     - +29
+   * - ``rce_bank``
+     - rck
+     - input
+     - 235
+     - +219
+     - 24
+     - -21
+   * - ``rce_bank``
+     - reg
+     - input
+     - 235
+     - +281
+     - 24
+     - -13
+   * - ``rce_bank``
+     - reg
+     - output
+     - 188
+     - +231
+     - -12
+     - +41
+   * - ``rce_bank``
+     - rst
+     - input
+     - 235
+     - +256
+     - 24
+     - +20
+   * - ``rce_bank``
+     - scan
+     - input
+     - 235
+     - +768
+     - 24
+     - -1
+   * - ``rce_bank``
+     - scan
+     - output
+     - 188
+     - +968
+     - -12
+     - +136
+   * - ``rce_bank``
+     - upd
+     - input
+     - 235
+     - +177
+     - 24
+     - -56
+   * - ``rce_bank``
+     - upd
+     - output
+     - 188
+     - +403
+     - -12
+     - +86
+   * - ``rce_sweep``
+     - ans
+     - input
+     - 235
+     - +132
+     - 24
+     - -46
+   * - ``rce_sweep``
+     - clear
+     - output
+     - 188
+     - +151
+     - -12
+     - +37
+   * - ``rce_sweep``
+     - ep
+     - input
+     - 235
+     - +226
+     - 24
+     - +1
+   * - ``rce_sweep``
+     - ep
+     - output
+     - 188
+     - +237
+     - -12
+     - +98
+   * - ``rce_sweep``
+     - evt
+     - input
+     - 235
+     - +113
+     - 24
+     - -18
+   * - ``rce_sweep``
+     - evt
+     - output
+     - 188
+     - +193
+     - -12
+     - +45
+   * - ``rce_sweep``
+     - fre
+     - input
+     - 235
+     - +192
+     - 24
+     - +85
+   * - ``rce_sweep``
+     - fre
+     - output
+     - 188
+     - +350
+     - -12
+     - +42
+   * - ``rce_sweep``
+     - rck
+     - output
+     - 188
+     - +875
+     - -12
+     - +40
+   * - ``rce_sweep``
+     - reg
+     - input
+     - 235
+     - +261
+     - 24
+     - -7
+   * - ``rce_sweep``
+     - reg
+     - output
+     - 188
+     - +182
+     - -12
+     - +35
+   * - ``rce_sweep``
+     - rst
+     - input
+     - 235
+     - +233
+     - 24
+     - +47
+   * - ``rce_sweep``
+     - scan
+     - input
+     - 235
+     - +696
+     - 24
+     - +16
+   * - ``rce_sweep``
+     - scan
+     - output
+     - 188
+     - +858
+     - -12
+     - +138
+
+Apart from the scan ports and the sweep's ``rck_valid`` (875 ps, 893 ps on
+the first top), outputs take up to 403 ps at SS (the bank's
+``upd_credit``; 432 ps on the first top), and the earliest input arrives 56 ps before the partition's mean
+clock at FF (the bank's ``upd_delta``; 95 ps on the first top). The flat
+hold miss of -14.6 ps on ``upd_delta_q`` in ``u_bank0`` is that input. These
+are the figures from which the budgets are to be set and frozen; they are
+not applied yet, since that rebuilds both partitions and the top (pending
+``port_budgets``).

@@ -157,5 +157,120 @@ cell (824 cells, 3,208 nets) and kept their guides. It stopped at the same
 pin in the same pass, and the clearing was taken out again. A rerun of the
 ECO's repair steps alone shows no new or moved cell within 2 um of that
 register, so the access points are most likely blocked by other nets' wires
-over the pin once the hold repair changes its ``D`` net. The second top therefore has no routed database after its ECO,
-and no final stage, GDS or sign-off run.
+over the pin once the hold repair changes its ``D`` net.
+
+The ECO then cleared the wires of every signal net (21,196 nets) after its
+incremental global route and kept the guides (commit 6da449e). The same 21
+slew and 49 hold buffers then routed to 0 markers and 0 antenna violations
+in about 75 minutes, about what a pass over the routed wires had taken. The
+main route was not run again: ``route_before_eco.odb`` came from the
+unchanged first part of ``route.tcl``, and the stage's hash was rewritten by
+hand to match the committed script.
+
+The final stage read setup -114.3 ps on the extracted wires, from
+``u_ingress.cmd_count[1]`` to ``u_free.wrap_stall``: five of the hold ECO's
+buffers sat on that path. Its setup repair crashed the session with a
+segmentation fault in the buffer removal move (``UnbufferMove``, from
+``estimateSlewsAfterBufferRemoval``). With ``-skip_buffer_removal`` it made
+27 resizes and 3 buffers, for +10.5 ps on its estimate, and the final ECO
+route, again from the guides, ended with 0 markers (commit 5c5de05). The
+final report reads setup -5.0 ps (SS) and hold -2.7 ps (FF); 7,640 supply
+via arrays were narrowed, and the two sweep outputs that drive nothing left
+the netlist.
+
+Whole run of the second top
+---------------------------
+
+``signoff run signoff/rce_top.toml --record -j 8`` at commit 5c5de05 took
+about 67 minutes, 57 of them in DRC::
+
+    SIGNOFF FAIL rce_top (not signed off): 22 passed; failed: routing, slack, record; open: ir, drc,
+    lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``routing`` and ``record`` failed only on their own pending rows, which are
+gone: the router's checker found no marker, and the run wrote the top's
+first rows to ``runs/signoff.csv``. The other items::
+
+    fail setup/func/SS: -0.005011 ns (at least 0), u_ingress.cmd_count[1]$_SDFF_PN0_/QN to u_free.wrap_stall$_SDFF_PN0_/D
+    fail rule/M6.W.2: 282 of 'Max. vertical width of M6 : 640nm' at (151.50, 79.00) in rce_top, ...
+    fail rule/V7.M7.EN.1: 30 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (130.09, 95.94) in rce_top, ...
+    fail wells: 1380 n-wells reach no tap (fill every row): 334.908,100.446 um, ...
+    fail shorts: 1 shorts: u_sweep/fre_data[30] to u_sweep/fre_data[31]
+    fail drop/VDD: 33.561 % (at most 2), 235 mV at u_bank2 (87.966, 29.552)
+    fail drop/VSS: 48.282 % (at most 2), 338 mV at u_bank3 (275.13, 29.616)
+    fail port_skew/func/SS/clk: 0.14709 ns (at most 0.0588), u_free.free_valid$_SDFF_PN0_/CLK at 0.5559, mean 0.4088
+    fail slew/func/SS: 71 pins over; worst wire2606/A 0.6169 ns (at most 0.32), _23602_/A2 0.6005 ns (at most 0.32)
+
+- Hold passes (+2.95 ps); setup misses by 5.0 ps on one endpoint.
+- M7.W.2 is gone (425 markers in the first run), so the narrowed arrays
+  cleared it, but they bring 30 markers of V7.M7.EN.1. M6.W.2 stands at the
+  same 282 places as before. At (151.50, 79.00) the top's supply has no M6
+  shape at all (an odb query of the VDD and VSS wires there finds M1 to M5
+  only), so the cause is not the supply via arrays and was not found.
+- The short is now between the sweep's own pins: the sweep drives both
+  outputs from one tie cell, so they are one net in its layout. Removing the
+  top's nets did not clear it; the fix belongs in the sweep.
+- ``ir`` and the wells item behave as in the first run (the ``tool:`` rows
+  were tried again here and still hold). ``make wells-check`` on this GDS
+  passes: 1,703 n-well regions, 9,310 tap cells, none untied. ``make
+  ir-levels`` fails with the top's own cells at VDD 2.428% and VSS 6.036%.
+- The port skew grew from 133 to 147 ps, and the slew misses from 36 to 71.
+  Both sit on the nets between the west end of the spine and the free
+  buffer at the east end. The channels beside the sweep have no rows, so a
+  wire there crosses about 170 um with no buffer.
+- Gatesim, mutants, coverage, equivalence and the rest passed as in the
+  first run.
+
+Flat timing on the second top
+-----------------------------
+
+``make -j4 flat-timing FLAT_THREADS=2``, every SPEF read, none unannotated::
+
+    mode   corner     setup  setup_tns      hold   hold_tns  crossing_setup  crossing_hold  unannotated  verdict
+    func   slow       -36.4     -366.1      16.0        0.0           -12.8           36.8            0  FAIL
+    func   fast       232.3        0.0     -14.6     -303.8           232.3          -14.6            0  FAIL
+    shift  slow      4250.7        0.0      39.8        0.0          4503.4           87.0            0  pass
+    shift  fast      4607.8        0.0      10.9        0.0          4709.2           20.0            0  pass
+
+The pin buffers took the worst flat hold from -55.8 to -14.6 ps, and the
+shift mode now passes. The setup miss runs from ``free_ready`` into the
+enable of a clock gate in ``u_free``, whose clock pin the tree reaches at
+311 ps against the port budget's reference of 484 ps. The hold miss is the
+bank's ``upd_delta`` input, 56 ps before the bank's mean clock at FF.
+``doc/budgets.rst`` now has these delays beside the first ones.
+
+Port registers at the clock tree stage
+--------------------------------------
+
+A script of this session, not kept in the repository, read the clock arrival at the top's port
+registers (the registers after an input or before an output, scan ports
+left out) on each database, at SS with the platform's wire estimate or the
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Mean (ps)
+     - Free buffer's registers (ps)
+   * - second top, global route (estimate)
+     - 522.1
+     - +129.7
+   * - second top, routed before the ECO (extracted)
+     - 434.1
+     - +159.5
+
+In the extraction, ``clkbuf_2_2_0_clk_regs`` drives 68 fF and the leaf buffer
+of ``u_free.free_valid`` 173 um away takes 164.8 ps. The tree stage now
+moves each late group of port registers (by its leaf buffer, or by its
+clock gate) onto an earlier tree net over a chain of buffers, then retaps
+each chain's first buffer once the legalizer has placed them. On the
+second top's placement, run alone into a scratch folder with six threads,
+the stage read a spread of 131.8 ps before and 25.7 ps after, and its
+report setup +27.2 ps and hold +15.9 ps (against +3.0 and +15.9 ps without
+the change). The same script on that database, after the stage's repair
+and legalization, reads the free buffer's 38 registers at +22.5 to +25.8 ps
+from a mean of 524.0 ps, the earliest register at -17.3 ps and the latest at
++49.5 ps (``u_regs.part_rdata``, which the stage's own list may not hold:
+the script counts 191 registers, the stage 185 and sign-off 189). No routed top has the change yet.
+

@@ -141,6 +141,26 @@ counts are empty where the run stopped before routing.
      - 0 router markers
      - 21,949 of its own
      - ``2026-12-23-top.rst``
+   * - second top, whole sign-off
+     - ``rce_top``
+     - final, GDS, whole run (``--record``)
+     - -5.0
+     - -5.0
+     - +3.0 (FF)
+     - 0
+     - 0 router markers; 312 judged DRC markers
+     - 22,250 of its own
+     - ``2026-12-23-top.rst``
+   * - second top's placement, port-register chains
+     - ``rce_top``
+     - clock tree (scratch folder)
+     - +27.2
+     - 0
+     - +15.9 (FF)
+     -
+     -
+     - 21,883 of its own
+     - ``2026-12-23-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

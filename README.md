@@ -12,19 +12,22 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 **Status: not signed off.** Both partitions are signed off: their whole
 `signoff run`, from an empty build folder, ends SIGNOFF PASS
-(`runs/2026-12-22-signoff.rst`). The top's first whole run, on its first
-routed database, ends SIGNOFF FAIL (`runs/2026-12-23-top.rst`): clock port
-skew, slew, DRC on the supply via arrays, the router's markers at one AHB
-pin, an LVS short, IR and the structure allowances (since passed) were open, and its
-other failures were rows of the pending list that it found passing. A
-second top with fixes for the design's share of these is routed up to its
-hold ECO, and no whole run has judged it yet. Two of the top's checks
-cannot serve this design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts each
-partition's power on one node at its centre, and `lvs` counts only the top
-cell's own taps for its n-wells. `make ir-levels` and `make wells-check`
-stand in for them. Flat timing across both levels misses on the first top.
-Every open item stands in `signoff/pending`. The RTL is frozen at commit
-c77ee73. Figures name their run.
+(`runs/2026-12-22-signoff.rst`). The top has had two whole runs, both
+SIGNOFF FAIL (`runs/2026-12-23-top.rst`). The second, recorded in
+`runs/signoff.csv`, is of the top built at commit 5c5de05: the router's
+checker finds no marker and hold passes, and setup misses by 5.0 ps at one
+endpoint. Open on it are port skew (147 ps) and slew (71 pins) on the wires
+that cross the spine to the free buffer, 282 M6.W.2 and 30 V7.M7.EN.1
+markers, a short between two constant sweep outputs, and IR. The clock tree
+stage has since gained chains of buffers for late port registers, judged at
+that stage only (spread 131.8 to 25.7 ps); no routed top has it yet. Two of
+the top's checks cannot serve this design as it stands (the `tool:` rows of
+`signoff/pending`): `ir` puts each partition's power on one node at its
+centre, and `lvs` counts only the top cell's own taps for its n-wells.
+`make ir-levels` and `make wells-check` stand in for them. Flat timing
+across both levels misses by -36.4 ps (setup) and -14.6 ps (hold). Every
+open item stands in `signoff/pending`. The RTL is frozen at commit c77ee73.
+Figures name their run.
 
 ## Targets and results
 
@@ -50,15 +53,15 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | SLVT share | at most 28% at every level | bank 6.1%, sweep 7.6%, top 0% | `make slvt-check` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.75%, VSS 6.77% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the top's first whole run, `runs/2026-12-23-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup -40.1 ps, func FF hold -55.8 ps, shift FF hold -24.2 ps (miss) | `make flat-timing`, `runs/2026-12-22-signoff.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.43%, VSS 6.04% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the top's second whole run, `runs/2026-12-23-top.rst` |
+| Flat timing across both levels | met in every instance | func SS setup -36.4 ps, func FF hold -14.6 ps, shift met (miss) | `make flat-timing` on the second top, `runs/2026-12-23-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs, `runs/2026-12-22-signoff.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +7.7 ps, sweep +13.9 ps | whole runs |
 | Port skew at port registers | 5% of the period or 30 ps | bank 28.0 ps, sweep 14.0 ps | whole runs (`clocks`) |
-| Top setup and hold, extracted | not negative | setup +17.7 ps (SS), hold +2.0 ps (partitions by their views) | top's first whole run, `runs/2026-12-23-top.rst` |
-| Top port skew | 5% of the period | 133 ps (miss, `u_free.free_valid`) | top's first whole run |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run |
-| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | top's first whole run (`gatesim`) |
+| Top setup and hold, extracted | not negative | setup -5.0 ps (SS, miss), hold +3.0 ps (partitions by their views) | top's second whole run, `runs/2026-12-23-top.rst` |
+| Top port skew | 5% of the period | 147 ps (miss, `u_free.free_valid`) | top's second whole run |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | both top whole runs (`gatesim`) |
 
 ## Layout of the repository
 
