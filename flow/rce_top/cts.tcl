@@ -295,6 +295,248 @@ for {set delay 0} {1} {incr delay} {
   set target [mean_register_latency clk]
   puts [format "%d buffers hold back the top's tree: its registers' mean %.1f ps" [expr {$delay + 1}] $target]
 }
+
+# Port registers onto the tree
+#
+# Sign-off holds the clock arrival at each port register within 5% of the
+# period of their mean. The tree builder balances all sinks alike, and in
+# the first routed top the free buffer's registers at the east end came
+# 133 ps after that mean: a branch of the register tree reached them from
+# the middle of the spine over one wire of 173 um, whose extracted delay
+# was 130 ps. Here each group of port registers of clk that shares a leaf
+# buffer (or a clock gate, for gated registers) is taken from its tree net
+# to another ungated tree net over a chain of buffers at most 50 um apart,
+# kept out of the partitions. The net is the one that brings the port
+# registers' arrivals at the slow corner nearest their mean (the sum of
+# their distances beyond 25 ps). Groups are taken worst first, each once,
+# while the spread is over 30 ps. The platform's clock wire
+# estimate serves here, since on the long wire it came closer to the
+# extraction than the M5 estimate that the tree is built with.
+proc port_registers {clock} {
+  set sources {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk hclk scan_en test_mode} && ![string match scan_in* [get_name $port]]} {
+      lappend sources $port
+    }
+  }
+  set sinks {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} {
+      lappend sinks $port
+    }
+  }
+  set found {}
+  foreach cell [concat [get_fanout -from $sources -endpoints_only -only_cells] \
+      [get_fanin -to $sinks -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq "" || [lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} continue
+    dict set found [$inst getName] $inst
+  }
+  return [dict values $found]
+}
+
+# the input of the leaf buffer that clocks a register, or of the clock
+# gate above it
+proc tree_point {inst} {
+  set leaf NULL
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell findITerm CLK]
+    }
+    if {![string match BUF* $master]} break
+    if {$leaf eq "NULL"} {
+      set leaf [$cell findITerm A]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $leaf
+}
+
+# the spread around the mean, the mean, and the sum of each register's
+# distance from the mean beyond 25 ps, which the search makes smallest
+proc port_spread {registers} {
+  set times [lmap inst $registers {arrival [$inst getName]/CLK}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst 0.0
+  set excess 0.0
+  foreach time $times {
+    set worst [expr {max($worst, abs($time - $mean))}]
+    set excess [expr {$excess + max(0.0, abs($time - $mean) - 25.0)}]
+  }
+  return [list $worst $mean $excess]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a point moved up or down out of any partition, 2 um clear of its edge
+proc clear_of_partitions {x y} {
+  global block
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || \
+        $y < [$box yMin] - $margin || $y > [$box yMax] + $margin} continue
+    set below [expr {[$box yMin] - $margin}]
+    set above [expr {[$box yMax] + $margin}]
+    set y [expr {$y - $below < $above - $y ? $below : $above}]
+  }
+  return [list $x $y]
+}
+
+# buffers from a tree net to a point, at most 50 um apart; returns them
+proc port_chain {point net tag} {
+  global block
+  lassign [center [[driver_of $net] getInst]] x0 y0
+  lassign [center [$point getInst]] x1 y1
+  set spacing [expr {50 * [$block getDbUnitsPerMicron]}]
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($spacing))) - 1}]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set made {}
+  set current $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {$i / double($count + 1)}]
+    lassign [clear_of_partitions [expr {round($x0 + $fraction * ($x1 - $x0))}] \
+      [expr {round($y0 + $fraction * ($y1 - $y0))}]] x y
+    set buffer [odb::dbInst_create $block $master clkbuf_port_${tag}_$i]
+    set next [odb::dbNet_create $block clknet_port_${tag}_$i]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer $next
+    set current $next
+  }
+  $point disconnect
+  $point connect $current
+  return $made
+}
+
+proc port_chain_undo {point home made} {
+  $point disconnect
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $point connect $home
+}
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set registers [port_registers clk]
+set groups {}
+foreach inst $registers {
+  set point [tree_point $inst]
+  if {$point ne "NULL"} {
+    dict lappend groups $point $inst
+  }
+}
+lassign [port_spread $registers] spread mean excess
+puts [format "%d port registers of clk in %d groups: spread %.1f ps around %.1f ps" \
+  [llength $registers] [dict size $groups] $spread $mean]
+set settled {}
+set heads {}
+set tag 0
+while {$spread > 30.0} {
+  # the group furthest from the mean that has not been moved yet
+  set worst NULL
+  set worst_gap 0.0
+  dict for {point members} $groups {
+    if {$point in $settled} continue
+    set times [lmap inst $members {arrival [$inst getName]/CLK}]
+    set gap [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {abs($gap) > abs($worst_gap)} {
+      set worst $point
+      set worst_gap $gap
+    }
+  }
+  if {$worst eq "NULL"} break
+  lappend settled $worst
+  set name [[$worst getInst] getName]/[[$worst getMTerm] getName]
+  set home [$worst getNet]
+  set own [[$worst getInst] getFirstOutput]
+  set own [expr {$own eq "NULL" ? "NULL" : [$own getNet]}]
+  set now [arrival $name]
+  # a late group tries the nets that are earlier than its own, an early
+  # group those that are later
+  set best NULL
+  set best_excess $excess
+  foreach net [clock_taps $clock_net [dict values $buffers]] {
+    if {$net eq $own || [string match clknet_port_* [$net getName]]} continue
+    set driver [driver_of $net]
+    set time [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {($worst_gap > 0 && $time > $now) || ($worst_gap < 0 && $time < $now - 60.0)} continue
+    set made [port_chain $worst $net trial]
+    estimate_parasitics -placement
+    lassign [port_spread $registers] - - trial
+    port_chain_undo $worst $home $made
+    if {$trial < $best_excess - 1.0} {
+      set best $net
+      set best_excess $trial
+    }
+  }
+  if {$best ne "NULL"} {
+    set made [port_chain $worst $best $tag]
+    lappend heads $worst [expr {[llength $made] ? [[lindex $made 0] findITerm A] : $worst}]
+    incr tag
+  }
+  estimate_parasitics -placement
+  lassign [port_spread $registers] spread mean excess
+  puts [format "%s (%d port registers, %+.1f ps) on %s: spread %.1f ps around %.1f ps" \
+    $name [llength [dict get $groups $worst]] $worst_gap \
+    [expr {$best eq "NULL" ? "its own net" : [$best getName]}] $spread $mean]
+}
+
+# Rows stop at the channels beside the sweep, so the legalizer takes a
+# chain's buffers to the ends of a channel, and the wire between them is
+# longer than the search assumed. With the buffers legalized, each chain's
+# first buffer takes the tree net again that brings the port registers
+# nearest their mean; the chain's other buffers stay where they are.
+if {[llength $heads]} {
+  detailed_placement -max_displacement {90 70}
+  estimate_parasitics -placement
+  lassign [port_spread $registers] spread mean excess
+  puts [format "chains legalized: spread %.1f ps around %.1f ps" $spread $mean]
+  foreach {point head} $heads {
+    set home [$head getNet]
+    set own [[$point getInst] getFirstOutput]
+    set own [expr {$own eq "NULL" ? "NULL" : [$own getNet]}]
+    set best $home
+    foreach net [clock_taps $clock_net [dict values $buffers]] {
+      if {$net eq $home || $net eq $own || [string match clknet_port_* [$net getName]]} continue
+      $head disconnect
+      $head connect $net
+      estimate_parasitics -placement
+      lassign [port_spread $registers] - - trial
+      if {$trial < $excess - 1.0} {
+        set best $net
+        set excess $trial
+      }
+    }
+    $head disconnect
+    $head connect $best
+    estimate_parasitics -placement
+    lassign [port_spread $registers] spread mean excess
+    puts [format "%s/%s through %s on %s: spread %.1f ps around %.1f ps" \
+      [[$point getInst] getName] [[$point getMTerm] getName] [[$head getInst] getName] \
+      [$best getName] $spread $mean]
+  }
+}
+set_wire_rc -clock -layer M5
+
 detailed_placement -max_displacement {90 70}
 estimate_parasitics -placement
 set target [mean_register_latency clk]
