@@ -204,9 +204,12 @@ first rows to ``runs/signoff.csv``. The other items::
 - Hold passes (+2.95 ps); setup misses by 5.0 ps on one endpoint.
 - M7.W.2 is gone (425 markers in the first run), so the narrowed arrays
   cleared it, but they bring 30 markers of V7.M7.EN.1. M6.W.2 stands at the
-  same 282 places as before. At (151.50, 79.00) the top's supply has no M6
-  shape at all (an odb query of the VDD and VSS wires there finds M1 to M5
-  only), so the cause is not the supply via arrays and was not found.
+  same 282 places as before. In the GDS, the one at (151.50, 79.00) is an M6
+  rectangle 54 nm wide and 1.536 um tall in the top cell itself, under a
+  stack from an M5 strap to the M8 strap at y 78.2 to 79.8 um, whose 14-cut
+  ``via7_8`` array the final stage leaves whole. An odb query of the VDD
+  and VSS wires there did not find that rectangle, so where it is written
+  is not yet known.
 - The short is now between the sweep's own pins: the sweep drives both
   outputs from one tie cell, so they are one net in its layout. Removing the
   top's nets did not clear it; the fix belongs in the sweep.
