@@ -224,6 +224,14 @@ first rows to ``runs/signoff.csv``. The other items::
 - Gatesim, mutants, coverage, equivalence and the rest passed as in the
   first run.
 
+.. image:: rce_top_routed.png
+   :alt: The second routed top: the partitions filled, the top's signal wires on M3 in green and M4 in amber
+
+The routed picture (``make top-route``, drawn by ``flow/rce_top/image.py``
+from the final DEF) shows the top's M3 and M4 signal wires: they crowd the
+middle of the spine, where the four bank pin groups meet, and the wires to
+the free buffer run east along the two rowless channels beside the sweep.
+
 Flat timing on the second top
 -----------------------------
 

@@ -21,6 +21,12 @@ view.max_hier()
 # the top's pins in red; the power grid would hide the rest.
 shown = {"OUTLINE": 0xffffff, "M6.OBS": 0x404868,
          "M4.PIN": 0xff4040, "M5.PIN": 0xff4040, "M7.PIN": 0xff4040}
+# The routed picture shows the top's signal wires on M3 (vertical, green)
+# and M4 (horizontal, amber), where its supply has only via stacks, in place
+# of the cell outlines, which would cover them.
+if "routed" in os.path.basename(os.environ["STAGE_OUTPUT"]):
+    del shown["OUTLINE"]
+    shown.update({"M3": 0x30a050, "M4": 0xd0a030})
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
