@@ -93,6 +93,14 @@ detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 check_placement -verbose
 
+# The guides that detailed routing follows come from a whole route of the
+# repaired placement. On the third top, the incremental route after repair
+# read setup -145.1 ps at SS (a wire buffer's net of 3.8 fF with 347 ps of
+# delay behind it), where a whole global route of the same database read
+# -2.8 ps.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/grt_congestion_whole.rpt
+
 report_top_stage grt global_routing
 
 # Detailed routing starts only from setup that is nearly met, and from hold

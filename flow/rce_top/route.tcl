@@ -69,6 +69,12 @@ detailed_placement -max_displacement {20 10}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Since every signal wire goes below, the guides come from a whole global
+# route of the repaired placement: the incremental route left detours at
+# the grt stage (grt.tcl).
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/eco_congestion_whole.rpt
+
 # Every signal net's wires go and its guides stay, so that the detailed
 # router routes the whole top again from the guides. Routed in place, the
 # second top's ECO stopped twice in the third pass with DRT-1231 (a
