@@ -536,7 +536,33 @@ Apart from the scan ports and the sweep's ``rck_valid`` (875 ps, 893 ps on
 the first top), outputs take up to 403 ps at SS (the bank's
 ``upd_credit``; 432 ps on the first top), and the earliest input arrives 56 ps before the partition's mean
 clock at FF (the bank's ``upd_delta``; 95 ps on the first top). The flat
-hold miss of -14.6 ps on ``upd_delta_q`` in ``u_bank0`` is that input. These
-are the figures from which the budgets are to be set and frozen; they are
-not applied yet, since that rebuilds both partitions and the top (pending
+hold miss of -14.6 ps on ``upd_delta_q`` in ``u_bank0`` is that input.
+These figures were not frozen as budgets, for the reasons below (pending
 ``port_budgets``).
+
+A trial of the second figures
+-----------------------------
+
+A trial set each group's maximum to its latest figure at SS plus 25 ps and
+its minimum to its earliest at FF less 25 ps (the bank's ``upd`` inputs at
+-85 ps and the sweep's ``ans`` inputs at -75 ps, against 24 ps before), and
+rebuilt both partitions from synthesis. The sweep's clock tree stage stopped
+in its hold repair: 2,391 endpoints fell short of hold with the stage's
+18 ps margin, the worst by 135 ps, and repair stopped at its buffer limit (RSZ-0060) after 4,332 hold buffers
+(+6.5% of cell area). The trial was not kept.
+
+Two things make the second figures a poor base:
+
+- Each group's earliest figure is that of its earliest port, e.g. the
+  sweep's ``ans_seq[8]`` at -46 ps, so a group's minimum holds every other
+  port of the group to it as well.
+- An input that arrives 46 to 56 ps before the partition's mean clock at FF
+  means that the top's launching register is clocked well before the
+  partition's registers. The second top's port registers spread over
+  147 ps at SS (pending ``rce_top:clocks``), so these figures carry that
+  spread. A top whose port registers meet the clock limit gives figures
+  without it.
+
+The budgets are to be set once, from the flat timing of the first top whose
+port registers meet the clock limit, and then frozen. Until then the first
+budget above stands in the constraints.
