@@ -500,9 +500,9 @@ while {$spread > 30.0} {
     [expr {$best eq "NULL" ? "its own net" : [$best getName]}] $spread $mean]
 }
 
-# Rows stop at the channels beside the sweep, so the legalizer takes a
-# chain's buffers to the ends of a channel, and the wire between them is
-# longer than the search assumed. With the buffers legalized, each chain's
+# The legalizer moves a chain's buffers off their planned places (to the
+# ends of a channel, when the channels had no rows), and the wire between
+# them can be longer than the search assumed. With the buffers legalized, each chain's
 # first buffer takes the tree net again that brings the port registers
 # nearest their mean; the chain's other buffers stay where they are.
 if {[llength $heads]} {

@@ -77,6 +77,9 @@ if {$setup_slack < 5.0} {
 # Each such array keeps at most five cuts that way, centred where it was,
 # so that every pad shrinks inside its old outline and no routed wire
 # comes nearer to it.
+# The power grid stage now builds every stack with five cuts at most
+# (pdn.tcl), so on a top built since then this finds nothing to narrow; it
+# stays as a guard.
 proc pad_extents {via} {
   set m6 0
   set m7 0

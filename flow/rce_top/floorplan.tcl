@@ -132,8 +132,13 @@ cut_rows -halo_width_x 0.54 -halo_width_y 1.08
 
 # Channels
 #
-# The channels between partitions hold only wires, so they get no rows. A
-# row that crosses one keeps its parts on either side.
+# The channels between partitions hold only wires and repeaters (the plan's
+# floorplan). They keep their rows, so that repair and the clock tree can
+# put buffers along the nets that cross them, and a soft placement blockage
+# over each keeps the global placer's logic out. The second top had no rows
+# there: the nets to the free buffer crossed about 170 um unbuffered, which
+# left 71 pins over the slew limit and the port registers' clock 147 ps
+# apart at sign-off.
 set channels [list \
   [list [[box u_bank2] xMax] [[box u_bank2] yMin] [[box u_bank3] xMin] [[box u_bank2] yMax]] \
   [list [[box u_bank0] xMax] [[box u_bank0] yMin] [[box u_bank1] xMin] [[box u_bank0] yMax]] \
@@ -141,11 +146,21 @@ set channels [list \
   [list [[box u_sweep] xMin] [[box u_sweep] yMax] [[box u_sweep] xMax] [[box u_bank1] yMin]]]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+
+# The channels between the banks reach the die's north and south edges,
+# where a rail on the edge loses its vias and stays unconnected. Rows within
+# 1.08 um of those edges lose their part in the channel, as rows keep that
+# distance from the partitions.
+set edge_clearance [ord::microns_to_dbu 1.08]
+foreach channel [lrange $channels 0 1] {
+  lassign $channel x1 y1 x2 y2
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] >= $y2 || [$row_box yMax] <= $y1 || [$row_box xMin] >= $x2 || [$row_box xMax] <= $x1} {
-      continue
-    }
+    if {[$row_box xMin] >= $x2 || [$row_box xMax] <= $x1} continue
+    if {[$row_box yMin] >= [$die yMin] + $edge_clearance && [$row_box yMax] <= [$die yMax] - $edge_clearance} continue
     set site [$row getSite]
     set pitch [$site getWidth]
     lassign [$row getOrigin] origin_x origin_y

@@ -22,17 +22,20 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
 
 # The upright M5 straps climb to the M8 straps, since M6 and M8 run the same
 # way. pdngen's default cut pitch breaks the spacing of V6 to V8, so every
-# stack above M6 gets the pitch that V8 needs.
+# stack above M6 gets the pitch that V8 needs. Every stack keeps at most five
+# cuts each way: with 14 across an M8 strap, a stack's M6 pad stood 1.536 um
+# tall and its M7 pad 1.5 um wide, where the deck allows 640 nm (M6.W.2,
+# M7.W.2). With five, the widest pad is 0.51 um.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 5 -max_columns 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # the partitions' M6 supply pins, by stacks through M7 and M8 to M9
 define_pdn_grid -name partitions -macro -cells {rce_bank rce_sweep} -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_rows 5 -max_columns 5
 
 pdngen
 check_power_grid -net VDD -floorplanning

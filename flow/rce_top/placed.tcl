@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Port buffers at pins in a channel between partitions, which has no rows,
-# reach its mouth only with a displacement of up to half a sweep width.
+# The legalizer may move a cell up to half a sweep width. With rows in the
+# channels this reach is seldom used; it was set when the channels had none
+# and port buffers there had to reach a channel's mouth.
 set reach {90 70}
 detailed_placement -max_displacement $reach
 
