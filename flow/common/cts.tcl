@@ -141,6 +141,17 @@ proc scan_successor {net} {
       return [$iterm getInst]
     }
   }
+  # Repair may have put a buffer between a flop and the next one's scan
+  # input, where that flop's output also has other loads: the chain goes
+  # on behind it. The reordering below joins the flops directly.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [scan_successor [[[$iterm getInst] findITerm Y] getNet]]
+      if {$next ne "NULL"} {
+        return $next
+      }
+    }
+  }
   return NULL
 }
 

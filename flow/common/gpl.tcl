@@ -8,6 +8,64 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # buffer the nets from real wire lengths.
 remove_buffers
 
+# One driver for each output port
+#
+# Synthesis buffers each output from its driver, so two outputs of one
+# value stand on two nets until the buffers go. Then they share a net: the
+# sweep's fre_data[30] and fre_data[31] were both tied low by one cell, so
+# its layout joined the two pins, and the top's layout showed its two nets
+# shorted. Every further output port on such a net gets a driver of its
+# own: a copy of the tie cell, or a buffer behind any other driver.
+set port_drivers 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  set outputs {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs $bterm
+    }
+  }
+  if {[llength $outputs] < 2} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "net [$net getName] joins [llength $outputs] output ports and has no driving cell"
+  }
+  set driver_master [[$driver getInst] getMaster]
+  set is_tie [string match TIE* [$driver_master getName]]
+  foreach bterm [lrange $outputs 1 end] {
+    incr port_drivers
+    set port_net [odb::dbNet_create [block] "port_driver_net_$port_drivers"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {$is_tie} {
+      set inst [odb::dbInst_create [block] $driver_master "port_tie_$port_drivers"]
+      [$inst findITerm [[$driver getMTerm] getName]] connect $port_net
+    } else {
+      set inst [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+        "port_buffer_$port_drivers"]
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+    }
+  }
+}
+foreach net [[block] getNets] {
+  set outputs 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  if {$outputs > 1} {
+    error "net [$net getName] still joins $outputs output ports"
+  }
+}
+puts "output ports given a driver of their own: $port_drivers"
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
