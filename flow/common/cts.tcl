@@ -135,11 +135,14 @@ detailed_placement
 # two flops of one leaf net sees no skew, so each chain is reordered to take
 # every leaf's flops in a row, in the order in which it first met them. The
 # chains keep their flops and ports, and only their shift paths change.
-proc scan_successor {net} {
+proc scan_successor {net {through_buffers 1}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       return [$iterm getInst]
     }
+  }
+  if {!$through_buffers} {
+    return NULL
   }
   # Repair may have put a buffer between a flop and the next one's scan
   # input, where that flop's output also has other loads: the chain goes
@@ -157,7 +160,9 @@ proc scan_successor {net} {
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head [[[block] findBTerm "scan_in\[$chain\]"] getNet]
-  if {[scan_successor $head] eq "NULL"} {
+  # The scan input's port buffer stays on the path: the chain starts
+  # behind it.
+  if {[scan_successor $head 0] eq "NULL"} {
     foreach iterm [$head getITerms] {
       if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set head [[[$iterm getInst] findITerm Y] getNet]

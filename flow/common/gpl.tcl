@@ -39,7 +39,12 @@ foreach net [[block] getNets] {
   set is_tie [string match TIE* [$driver_master getName]]
   foreach bterm [lrange $outputs 1 end] {
     incr port_drivers
-    set port_net [odb::dbNet_create [block] "port_driver_net_$port_drivers"]
+    # The port's own net takes the port's name, as the netlist writer
+    # joins a port to the net of its name.
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename "port_shared_net_$port_drivers"
+    }
+    set port_net [odb::dbNet_create [block] [$bterm getName]]
     $bterm disconnect
     $bterm connect $port_net
     if {$is_tie} {
