@@ -161,6 +161,56 @@ counts are empty where the run stopped before routing.
      -
      - 21,883 of its own
      - ``2026-12-23-top.rst``
+   * - third top (port-register chains), whole global route after repair
+     - ``rce_top``
+     - global route
+     - -2.8
+     - -5.5
+     - -2.7 (FF)
+     - 0
+     -
+     - 21,898 of its own
+     - ``2026-12-23-third-top.rst``
+   * - third top, before its ECO (stopped during the ECO)
+     - ``rce_top``
+     - detailed route
+     - -67.0
+     - -67.0
+     - -8.2 (FF)
+     - 0
+     - 0 router markers
+     - 21,898 of its own
+     - ``2026-12-23-third-top.rst``
+   * - rows in the channels (trial folder)
+     - ``rce_top``
+     - global route
+     - -4.4
+     - -4.4
+     - -10.9 (FF)
+     - 0
+     -
+     - 22,038 of its own
+     - ``2026-12-23-third-top.rst``
+   * - bank, one driver for each output (a2b4bf2)
+     - ``rce_bank``
+     - final, GDS, whole run (FAIL: slew)
+     - +83.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 26,385
+     - ``2026-12-23-third-top.rst``
+   * - sweep, one driver for each output (a2b4bf2)
+     - ``rce_sweep``
+     - final, GDS, whole run (FAIL: structure, port buffer)
+     - +201.1
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 23,240
+     - ``2026-12-23-third-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -10,24 +10,31 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
-**Status: not signed off.** Both partitions are signed off: their whole
-`signoff run`, from an empty build folder, ends SIGNOFF PASS
-(`runs/2026-12-22-signoff.rst`). The top has had two whole runs, both
+**Status: not signed off.** The partitions' last whole runs, from an empty
+build folder, end SIGNOFF PASS (`runs/2026-12-22-signoff.rst`). Since then
+the partition flow gives every output port a driver of its own (the top's
+LVS had read a short between two constant sweep outputs), and the
+partitions' rebuild with it is not complete: its first whole runs failed on
+two faults of that change, which are fixed but not yet rebuilt and run
+(`runs/2026-12-23-third-top.rst`). The top has had two whole runs, both
 SIGNOFF FAIL (`runs/2026-12-23-top.rst`). The second, recorded in
 `runs/signoff.csv`, is of the top built at commit 5c5de05: the router's
 checker finds no marker and hold passes, and setup misses by 5.0 ps at one
 endpoint. Open on it are port skew (147 ps) and slew (71 pins) on the wires
 that cross the spine to the free buffer, 282 M6.W.2 and 30 V7.M7.EN.1
-markers, a short between two constant sweep outputs, and IR. The clock tree
-stage has since gained chains of buffers for late port registers, judged at
-that stage only (spread 131.8 to 25.7 ps); no routed top has it yet. Two of
-the top's checks cannot serve this design as it stands (the `tool:` rows of
-`signoff/pending`): `ir` puts each partition's power on one node at its
-centre, and `lvs` counts only the top cell's own taps for its n-wells.
-`make ir-levels` and `make wells-check` stand in for them. Flat timing
-across both levels misses by -36.4 ps (setup) and -14.6 ps (hold). Every
-open item stands in `signoff/pending`. The RTL is frozen at commit c77ee73.
-Figures name their run.
+markers, the sweep's short, and IR. Since that run, the channels beside the
+sweep keep their rows for repeaters (at global route: setup -4.4 ps, no
+slew miss, against 13 on the third top), every supply stack above M5 has
+five cuts at most (the M6.W.2 pads), and the global route after repair is a
+whole one; no routed top has these yet. Two of the top's checks cannot serve
+this design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts
+each partition's power on one node at its centre, and `lvs` counts only the
+top cell's own taps for its n-wells. `make ir-levels` and `make
+wells-check` stand in for them. Flat timing across both levels misses by
+-36.4 ps (setup) and -14.6 ps (hold). The port budgets are the first ones:
+a rebudget from the second flat timing was tried and not kept
+(`doc/budgets.rst`). Every open item stands in `signoff/pending`. The RTL is
+frozen at commit c77ee73. Figures name their run.
 
 ## Targets and results
 
