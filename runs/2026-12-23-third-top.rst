@@ -204,3 +204,13 @@ rebuilt both partitions. The sweep's tree stage stopped in its hold repair::
 
 The trial was not kept; ``doc/budgets.rst`` ("A trial of the second
 figures") gives the reasons.
+
+Landing checks
+--------------
+
+``.ci/run`` on commit ee51b6f, in a fresh clone with an empty build folder
+and an empty HOME, ended with status 0 in about 48 minutes. Its FAIL lines
+are those of the deliberate-fault checks, each followed by its "as it must"
+line (floorplan, SLVT share, four-state reset, scan shift). It builds the
+partitions and the top to placement only, so it ran the new output-driver
+code of the placement stage but not the tree stage's chain change.
