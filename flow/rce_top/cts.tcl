@@ -434,6 +434,33 @@ proc port_chain_undo {point home made} {
   $point connect $home
 }
 
+# The nets that a group may move to: those on the right side of its own
+# arrival, the 12 nearest and the 12 whose arrival is nearest to the one
+# that would bring the group to the mean. Each trial re-times the top, and
+# with every tree net tried the search took most of an hour on 8 threads;
+# with the 12 nearest alone, late groups found no net that helped.
+proc candidate_nets {point nets own now gap} {
+  lassign [center [$point getInst]] x1 y1
+  set near {}
+  set timed {}
+  foreach net $nets {
+    if {$net eq $own || [string match clknet_port_* [$net getName]]} continue
+    set driver [driver_of $net]
+    set time [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {($gap > 0 && $time > $now) || ($gap < 0 && $time < $now - 60.0)} continue
+    lassign [center [$driver getInst]] x0 y0
+    lappend near [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $net]
+    lappend timed [list [expr {abs($time - ($now - $gap))}] $net]
+  }
+  set picked [lmap pair [lrange [lsort -integer -index 0 $near] 0 11] {lindex $pair 1}]
+  foreach pair [lrange [lsort -real -index 0 $timed] 0 11] {
+    if {[lindex $pair 1] ni $picked} {
+      lappend picked [lindex $pair 1]
+    }
+  }
+  return $picked
+}
+
 source $platform/setRC.tcl
 estimate_parasitics -placement
 set registers [port_registers clk]
@@ -474,15 +501,15 @@ while {$spread > 30.0} {
   # group those that are later
   set best NULL
   set best_excess $excess
-  foreach net [clock_taps $clock_net [dict values $buffers]] {
-    if {$net eq $own || [string match clknet_port_* [$net getName]]} continue
-    set driver [driver_of $net]
-    set time [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    if {($worst_gap > 0 && $time > $now) || ($worst_gap < 0 && $time < $now - 60.0)} continue
+  foreach net [candidate_nets $worst [clock_taps $clock_net [dict values $buffers]] $own $now $worst_gap] {
     set made [port_chain $worst $net trial]
     estimate_parasitics -placement
-    lassign [port_spread $registers] - - trial
+    set failed [catch {lassign [port_spread $registers] - - trial} message]
     port_chain_undo $worst $home $made
+    if {$failed} {
+      puts "$name not tried on [$net getName]: $message"
+      continue
+    }
     if {$trial < $best_excess - 1.0} {
       set best $net
       set best_excess $trial
@@ -515,12 +542,18 @@ if {[llength $heads]} {
     set own [[$point getInst] getFirstOutput]
     set own [expr {$own eq "NULL" ? "NULL" : [$own getNet]}]
     set best $home
-    foreach net [clock_taps $clock_net [dict values $buffers]] {
-      if {$net eq $home || $net eq $own || [string match clknet_port_* [$net getName]]} continue
+    set now [arrival [[$head getInst] getName]/[[$head getMTerm] getName]]
+    foreach net [candidate_nets $head [clock_taps $clock_net [dict values $buffers]] $own $now 0.0] {
+      if {$net eq $home} continue
       $head disconnect
       $head connect $net
       estimate_parasitics -placement
-      lassign [port_spread $registers] - - trial
+      # a net that leaves some port register without a finite arrival
+      # (a loop through the chain) is not taken
+      if {[catch {lassign [port_spread $registers] - - trial} message]} {
+        puts "[[$head getInst] getName] not tried on [$net getName]: $message"
+        continue
+      }
       if {$trial < $excess - 1.0} {
         set best $net
         set excess $trial
