@@ -211,6 +211,66 @@ counts are empty where the run stopped before routing.
      - 0
      - 23,240
      - ``2026-12-23-third-top.rst``
+   * - bank from an empty build folder (42066d0)
+     - ``rce_bank``
+     - final, GDS, whole run (PASS)
+     - +88.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 26,383
+     - ``2026-12-23-fourth-top.rst``
+   * - sweep from an empty build folder (42066d0)
+     - ``rce_sweep``
+     - final, GDS, whole run (PASS)
+     - +205.9
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 23,241
+     - ``2026-12-23-fourth-top.rst``
+   * - fourth top (new partitions, channel rows, five-cut stacks)
+     - ``rce_top``
+     - global route
+     - -86.9
+     - -293.3
+     - -9.1 (FF)
+     - 0
+     -
+     - 22,326 of its own
+     - ``2026-12-23-fourth-top.rst``
+   * - fourth top, route stage's ECO, extracted wires before repair
+     - ``rce_top``
+     - detailed route
+     - +27.6
+     - 0
+     - -8.9 (FF)
+     - 0
+     - 0 router markers
+     - 22,326 of its own
+     - ``2026-12-23-fourth-top.rst``
+   * - fourth top, final, GDS, first whole run (FAIL: two stale open rows)
+     - ``rce_top``
+     - final, GDS, whole run
+     - +22.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 in judged rules
+     - 22,374 of its own
+     - ``2026-12-23-fourth-top.rst``
+   * - fourth top, second whole run (OPEN)
+     - ``rce_top``
+     - final, GDS, whole run
+     - +22.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 in judged rules
+     - 22,374 of its own
+     - ``2026-12-23-fourth-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

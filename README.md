@@ -10,31 +10,25 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
-**Status: not signed off.** The partitions' last whole runs, from an empty
-build folder, end SIGNOFF PASS (`runs/2026-12-22-signoff.rst`). Since then
-the partition flow gives every output port a driver of its own (the top's
-LVS had read a short between two constant sweep outputs), and the
-partitions' rebuild with it is not complete: its first whole runs failed on
-two faults of that change, which are fixed but not yet rebuilt and run
-(`runs/2026-12-23-third-top.rst`). The top has had two whole runs, both
-SIGNOFF FAIL (`runs/2026-12-23-top.rst`). The second, recorded in
-`runs/signoff.csv`, is of the top built at commit 5c5de05: the router's
-checker finds no marker and hold passes, and setup misses by 5.0 ps at one
-endpoint. Open on it are port skew (147 ps) and slew (71 pins) on the wires
-that cross the spine to the free buffer, 282 M6.W.2 and 30 V7.M7.EN.1
-markers, the sweep's short, and IR. Since that run, the channels beside the
-sweep keep their rows for repeaters (at global route: setup -4.4 ps, no
-slew miss, against 13 on the third top), every supply stack above M5 has
-five cuts at most (the M6.W.2 pads), and the global route after repair is a
-whole one; no routed top has these yet. Two of the top's checks cannot serve
-this design as it stands (the `tool:` rows of `signoff/pending`): `ir` puts
-each partition's power on one node at its centre, and `lvs` counts only the
-top cell's own taps for its n-wells. `make ir-levels` and `make
-wells-check` stand in for them. Flat timing across both levels misses by
--36.4 ps (setup) and -14.6 ps (hold). The port budgets are the first ones:
-a rebudget from the second flat timing was tried and not kept
-(`doc/budgets.rst`). Every open item stands in `signoff/pending`. The RTL is
-frozen at commit c77ee73. Figures name their run.
+**Status: not signed off.** Every level has been built from an empty
+build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`).
+The partitions' whole runs end SIGNOFF PASS (bank setup +88.4 ps, hold
++10.0 ps; sweep +205.9 ps, +12.2 ps). The fourth top, on those partitions,
+with rows in the channels and five-cut supply stacks, meets setup
+(+22.2 ps at SS) and hold (+3.9 ps at FF) in its whole run, and DRC finds no
+marker in a judged rule; that run ends SIGNOFF OPEN. Open on it, each in `signoff/pending` with its
+figure: port-register skew (80.0 ps against 58.8 ps: the clock tree stage's
+chains clock the free buffer's registers early), clock-pin slew at TT on
+the gated tree of the ingress counter (125.3 ps against 60 ps, 6 pins),
+one slew pin (0.351 ns against 0.32 ns), and two checks that cannot serve
+this design as it stands (the `tool:` rows): `ir` puts each partition's
+power on one node at its centre, and `lvs` counts only the top cell's own
+taps for its n-wells. `make ir-levels` and `make wells-check` stand in for
+them; the first fails on the same one-node loads, the second passes. Flat
+timing across both levels misses by -18.0 ps (setup) and -28.3 ps (hold).
+The port budgets are the first ones: a rebudget waits for a top whose port
+registers meet the clock limit (`doc/budgets.rst`). The RTL is frozen at
+commit c77ee73. Figures name their run.
 
 ## Targets and results
 
@@ -57,17 +51,19 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Bank cells | about 23,000 | 22,866 synthesized, 22,243 placed | `runs/2026-12-22-placement.rst` |
 | Sweep cells | about 19,000 | 20,139 synthesized, 19,676 placed | `runs/2026-12-22-placement.rst` |
 | Top cells of its own | about 12,000 | 15,630 placed | `runs/2026-12-22-placement.rst` |
-| SLVT share | at most 28% at every level | bank 6.1%, sweep 7.6%, top 0% | `make slvt-check` |
+| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.9%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-23-fourth-top.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.43%, VSS 6.04% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the top's second whole run, `runs/2026-12-23-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup -36.4 ps, func FF hold -14.6 ps, shift met (miss) | `make flat-timing` on the second top, `runs/2026-12-23-top.rst` |
-| Partition setup, both modes, SS, extracted | not negative | bank +86.8 ps, sweep +209.2 ps | whole runs, `runs/2026-12-22-signoff.rst` |
-| Partition hold, both modes, FF, extracted | not negative | bank +7.7 ps, sweep +13.9 ps | whole runs |
-| Port skew at port registers | 5% of the period or 30 ps | bank 28.0 ps, sweep 14.0 ps | whole runs (`clocks`) |
-| Top setup and hold, extracted | not negative | setup -5.0 ps (SS, miss), hold +3.0 ps (partitions by their views) | top's second whole run, `runs/2026-12-23-top.rst` |
-| Top port skew | 5% of the period | 147 ps (miss, `u_free.free_valid`) | top's second whole run |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.66%, sweep 0.29%; top's own cells VDD 2.32%, VSS 11.57% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the fourth top's whole run, `runs/2026-12-23-fourth-top.rst` |
+| Flat timing across both levels | met in every instance | func SS setup -18.0 ps, func FF hold -28.3 ps, shift hold -28.3 ps (miss) | `make flat-timing` on the fourth top, `runs/2026-12-23-fourth-top.rst` |
+| Partition setup, both modes, SS, extracted | not negative | bank +88.4 ps, sweep +205.9 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
+| Partition hold, both modes, FF, extracted | not negative | bank +10.0 ps, sweep +12.2 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
+| Port skew at port registers | 5% of the period or 30 ps | bank 28.7 ps, sweep 15.5 ps (SS) | whole runs (`clocks`), `runs/2026-12-23-fourth-top.rst` |
+| Top setup and hold, extracted | not negative | setup +22.2 ps (SS), hold +3.9 ps (FF; partitions by their views) | fourth top's whole run, `runs/2026-12-23-fourth-top.rst` |
+| Top port skew | 5% of the period | 80.0 ps (miss, `u_free.write_pointer[0]` early) | fourth top's whole run |
+| Top clock-pin slew, TT | at most 60 ps | 125.3 ps (miss, 6 pins of `u_ingress.count_clk`) | fourth top's whole run |
+| Top slew, SS | at most 0.32 ns | 1 pin at 0.351 ns (miss) | fourth top's whole run |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second and the fourth |
 | Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | both top whole runs (`gatesim`) |
 
 ## Layout of the repository
