@@ -222,3 +222,30 @@ What the next top needs
   gives the clock-pin slew miss at TT and the global route's -86.9 ps.
 - Flat hold from ``u_free`` into the sweep (-28.3 ps) follows from the
   first item.
+
+The chains' wire estimate, a trial
+----------------------------------
+
+A scratch session on the fourth top's final database timed the clock pins
+of the free buffer's registers against ``u_ingress.cmd_ready`` three ways
+(SS, arrival at the clock pin)::
+
+                                      extracted   M5 estimate   platform estimate
+    u_free.write_pointer[0]/CLK        368.0 ps      424.3 ps        518.5 ps
+    u_free.free_valid/CLK              370.7 ps      426.1 ps        520.3 ps
+    u_ingress.cmd_ready/CLK            464.4 ps      506.4 ps        556.0 ps
+
+The chain search had used the platform's clock wire estimate, which puts
+the free buffer's registers 37.5 ps before ``cmd_ready``; the extraction
+puts them 96 ps before, the M5 estimate 82 ps. A trial tree stage in a
+scratch folder, with the search on the M5 estimate (the tree's own), moved
+the port registers from a spread of 133.0 ps to 24.4 ps in that estimate,
+and its repair ended at setup -2.0 ps, hold +16.0 ps (FF). Its global
+route read setup -229.2 ps after repair (first route -78.7 ps), on the
+same counter path as the fourth top (``cmd_count[11]`` to
+``cmd_count[31]``, with 316.7 ps at ``_20433_``'s long net), which is beyond
+the grt gate's floor. On the fourth top, the same path read -86.9 ps at
+global route and met setup on the routed wires. The change is therefore
+not in the flow: with it, ``make`` would stop at the grt gate, and the
+fourth top's results would no longer be rebuilt from the committed files.
+The global route estimate of that counter's nets comes first.
