@@ -249,3 +249,13 @@ global route and met setup on the routed wires. The change is therefore
 not in the flow: with it, ``make`` would stop at the grt gate, and the
 fourth top's results would no longer be rebuilt from the committed files.
 The global route estimate of that counter's nets comes first.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone with an empty build folder and an empty HOME
+ended with status 0 on commit 3d0f6ba and again on e89e11e, about 40
+minutes each. Its FAIL lines are those of the deliberate-fault checks, each
+followed by its "as it must" line. It builds the levels to placement only,
+so it does not run the tree, route or final stages. The commits after
+e89e11e change only this record.
