@@ -259,3 +259,17 @@ minutes each. Its FAIL lines are those of the deliberate-fault checks, each
 followed by its "as it must" line. It builds the levels to placement only,
 so it does not run the tree, route or final stages. The commits after
 e89e11e change only this record.
+
+The counter path's detour
+-------------------------
+
+A scratch session on the fourth top's final database (its SPEF read) shows
+why the counter path is long: ``_20432_``, part of the counter's carry at
+about x = 182 um, drives the buffer ``place1671`` (BUFx6f), which the
+placement stage's repair put at (352.9, 103.7) um, by the free buffer at the
+east end. The next gate of the carry, ``_20433_`` at (182.6, 102.9) um, reads
+that buffer's net, so the carry crosses about 170 um of the spine and back.
+Extracted, this costs 37.2 ps and 124.6 ps at SS and the path meets by
+22.2 ps; the global route's estimates of the same wires are what read -86.9
+and -229.2 ps. The carry's own loads are to be kept ahead of the buffer that
+serves the east end (or the buffer placed near the carry) before the next top.
