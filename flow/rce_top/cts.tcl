@@ -202,22 +202,25 @@ estimate_parasitics -placement
 
 # Partitions onto the tree
 #
-# A partition's registers see its clk pin later by its clock tree delay,
-# which its timing view gives. One buffer beside the partitions' clock pins
-# drives all five, and it hangs on the tree net that brings their registers
-# nearest the top's mean register arrival at the slow corner.
+# A partition's registers see its clk pin later by their mean latency in
+# the partition, which the view session writes beside each Liberty. The
+# banks' pins and the sweep's each hang on the tree net that brings their
+# registers nearest the top's mean register arrival at the slow corner.
+# The fifth top took the mean of the views' min and max clock tree path
+# figures instead, from views on a lighter extraction than the SPEF, and
+# in flat timing its bank registers came about 52 ps after the top's.
 proc view_insertion {master} {
-  set view [open $::env(VIEWS)/${master}_slow.lib]
-  set text [read $view]
-  close $view
-  set delays {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> delay]} {
-      error "no $type in the view of $master"
-    }
-    lappend delays $delay
+  set path $::env(VIEWS)/${master}_slow.latency
+  set figures [open $path]
+  set text [read $figures]
+  close $figures
+  if {![regexp -line {^clk ([0-9.]+)$} $text -> delay]} {
+    error "no latency of clk in $path"
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  if {$delay <= 0.0} {
+    error "$path gives no tree latency: the views are of placed partitions"
+  }
+  return $delay
 }
 
 proc mean_register_latency {clock} {

@@ -48,12 +48,20 @@ if {$::env(PARTITION_STAGE) ne "placed"} {
 }
 read_sdc $::env(VIEW_SDC)
 
+# A routed level's view stands on its final SPEF, the parasitics that its
+# sign-off run and flat timing read. Extracting again in this session gave
+# the bank's registers a mean clock latency of 179.8 ps at the slow corner,
+# against 237.0 ps from the SPEF, and every arc of the view was as light.
 source $platform/setRC.tcl
 if {$::env(PARTITION_STAGE) eq "placed"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(PARTITION_ODB)].spef
+  if {![file isfile $spef]} {
+    error "no SPEF beside $::env(PARTITION_ODB)"
+  }
+  read_spef $spef
 }
 
 # The top counts the path from its own clock root, so the view holds no
@@ -61,3 +69,17 @@ if {$::env(PARTITION_STAGE) eq "placed"} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
+
+# Each clock's mean register latency from the clock port at this corner, in
+# ps, as sign-off's SDC helper measures it, beside the view. The top taps a
+# partition's clock pin on it, so that the partition's registers come at
+# the top's own mean arrival. The view's min and max clock tree path
+# figures bound the latency but their mean is not it (bank, slow corner:
+# 211.1 and 285.1 ps, registers' mean 237.0 ps). Views of placed
+# partitions have no tree, and read 0.
+set latency [open [file rootname $::env(VIEW_LIB)].latency w]
+foreach clock [lsort [get_property [all_clocks] full_name]] {
+  if {[get_property [get_clocks $clock] is_virtual]} continue
+  puts $latency [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $latency
