@@ -343,10 +343,17 @@ Clock gates are instantiated in the RTL per pipeline group, behind
 ``rce_clock_gate``, with the test enable on ``scan_en``.
 
 Each partition builds its own tree from its ``clk`` pin, and its SRAM clock
-pins hang on the register tree beside their nearest register. The partition's
-timing view gives the delay from ``clk`` to its registers as a minimum and a
-maximum clock tree path, and the top takes their mean as the partition's
-insertion delay: 186 ps for a bank and 154 ps for the sweep at SS. These hold
+pins hang on the register tree beside their nearest register. The session
+that writes a partition's timing view for a corner reads the partition's
+final SPEF, the parasitics of its sign-off run and of flat timing, and
+writes beside the view the mean clock latency of its registers, as
+sign-off's SDC helper measures it. The top takes that figure as the
+partition's insertion delay: 237.0 ps for a bank and 204.3 ps for the sweep
+at SS. The view's minimum and maximum clock tree paths bound it but their
+mean is not it, and views extracted again in their own session were lighter
+than the SPEF (the bank's mean latency read 179.8 ps there); the fifth top,
+tapped from those figures, had its bank registers about 52 ps after its own
+in flat timing. These figures hold
 for a sharp edge at the pin, so each partition's clock pin gets a buffer of its
 own right outside it. A single buffer for the four banks drove 88 fF through
 the wires from their pins to their root buffers, which the view's 4.5 fF pin

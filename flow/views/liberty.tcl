@@ -78,8 +78,13 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 # 211.1 and 285.1 ps, registers' mean 237.0 ps). Views of placed
 # partitions have no tree, and read 0.
 set latency [open [file rootname $::env(VIEW_LIB)].latency w]
-foreach clock [lsort [get_property [all_clocks] full_name]] {
-  if {[get_property [get_clocks $clock] is_virtual]} continue
-  puts $latency [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+set names {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    lappend names [get_property $clock full_name]
+  }
+}
+foreach name [lsort $names] {
+  puts $latency [format "%s %.1f" $name [mean_clock_arrival $name]]
 }
 close $latency
