@@ -301,6 +301,26 @@ counts are empty where the run stopped before routing.
      - 0 in judged rules
      - 22,374 of its own
      - ``2026-12-24-fifth-top.rst``
+   * - sixth top (views on the final SPEFs, partitions tapped on their registers' mean latency), global route
+     - ``rce_top``
+     - global route
+     - -22.4
+     - -52.3
+     - +7.6 (FF)
+     - 0
+     -
+     - 22,052 of its own
+     - ``2026-12-24-sixth-top.rst``
+   * - sixth top, final with its ECO, flat timing
+     - ``rce_top``
+     - final, GDS, flat timing
+     - +12.5 (stage and flat)
+     - 0
+     - +9.6 (FF; flat +8.9)
+     - 0
+     - 0 router markers
+     - 22,108 of its own
+     - ``2026-12-24-sixth-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -12,23 +12,24 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 **Status: not signed off.** Every level has been built from an empty
 build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`);
-the fifth top was built on the same partitions at commit 670e3cc
-(`runs/2026-12-24-fifth-top.rst`).
+the sixth top was built on the same partitions at commits 202290c and
+0f69601 (`runs/2026-12-24-sixth-top.rst`), with the partitions' views now
+on their final SPEFs and the top's tree tapping each partition on its
+registers' mean clock latency.
 The partitions' whole runs end SIGNOFF PASS (bank setup +88.4 ps, hold
-+10.0 ps; sweep +205.9 ps, +12.2 ps). The fifth top meets setup (+24.8 ps
-at SS) and hold (+9.8 ps at FF), port-register skew, clock-pin slew and
-slew in its whole run, and DRC finds no marker in a judged rule; that run
-ends SIGNOFF OPEN on the two checks that cannot serve this design as it
++10.0 ps; sweep +205.9 ps, +12.2 ps). The sixth top's final stage reads
+setup +12.5 ps (SS) and hold +9.6 ps (FF) with no DRC marker; its whole
+run is in `runs/2026-12-24-sixth-top.rst`. The top's whole runs end
+SIGNOFF OPEN on the two checks that cannot serve this design as it
 stands (the `tool:` rows in `signoff/pending`): `ir` puts each partition's
 power on one node at its centre, and `lvs` counts only the top cell's own
 taps for its n-wells. `make ir-levels` and `make wells-check` stand in for
 them; the first fails on the same one-node loads, the second passes. Flat
-timing across both levels misses by -22.3 ps (setup) and -22.1 ps (hold):
-flat, the partitions' registers are clocked about 70 ps later than their
-views' insertion delay tells the top, since the views' clock tree path
-figures fall short of the registers' mean latency. The port budgets are
-the first ones: the rebudget waits for a top whose tree taps the partitions
-on their registers' latency (`doc/budgets.rst`). The RTL is frozen at commit c77ee73. Figures name
+timing across both levels passes on the sixth top in both modes at SS and
+FF (func SS setup +12.5 ps, func FF hold +8.9 ps). The port budgets are
+still the first ones: the rebudget from the sixth top's flat figures is
+worked out in `doc/budgets.rst` but not applied, since it rebuilds both
+partitions and the top. The RTL is frozen at commit c77ee73. Figures name
 their run.
 
 ## Targets and results
@@ -56,7 +57,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.66%, sweep 0.29%; top's own cells VDD 2.32%, VSS 11.57% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the fifth top's whole run, `runs/2026-12-24-fifth-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup -22.3 ps, func FF hold -22.1 ps, shift FF hold -1.8 ps (miss) | `make flat-timing` on the fifth top, `runs/2026-12-24-fifth-top.rst` |
+| Flat timing across both levels | met in every instance | func SS setup +12.5 ps, func FF hold +8.9 ps, shift SS/FF hold +32.1/+11.8 ps (pass) | `make flat-timing` on the sixth top, `runs/2026-12-24-sixth-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +88.4 ps, sweep +205.9 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +10.0 ps, sweep +12.2 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 28.7 ps, sweep 15.5 ps (SS) | whole runs (`clocks`), `runs/2026-12-23-fourth-top.rst` |
