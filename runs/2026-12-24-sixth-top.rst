@@ -122,4 +122,49 @@ FF hold -1.8 ps. The port delays as used (``build/flat/budget.txt``) are in
 Whole run
 ---------
 
-See the section below, written when the run ended.
+``signoff run signoff/rce_top.toml --record --out build/signoff/rce_top
+-j 10`` (signoff 1.6d) on the sixth top, 33 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 104 s
+           note: timed by the project's Liberty views as given, not flat: rce_bank, rce_sweep
+   PASS  clocks       16 of 16 items passed, 276 s
+   OPEN  ir           0 of 2 items passed, 606 s
+           fail drop/VDD: 38.747 % (at most 2), 271 mV at u_bank0 (87.966, 171.328) [open: tool: ...]
+           fail drop/VSS: 59.503 % (at most 2), 417 mV at u_bank1 (275.13, 171.264) [open: tool: ...]
+   OPEN  lvs          6 of 7 items passed, 818 s
+           fail wells: 1378 n-wells reach no tap (fill every row): ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1963 s
+   SIGNOFF OPEN rce_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures from its ``report.json``: setup +12.5 ps (func SS), hold +8.9 ps
+(func FF), +20.5 ps (SS); port skew 52.3 ps (limit 58.8 ps; the fifth top
+40.9 ps); clock slew 28.5 ps; mean clock arrival 439.9 ps at SS; 22,108
+placed cells; 0 DRC violations; power 252.0 mW (246.9 mW of it the SRAM
+macros'). The two tool rows were tried again and stand with the same
+figures as on the fourth and fifth tops. ``runs/signoff.csv`` holds the
+run's recorded figures.
+
+Against the fifth top, the top's own slack in its whole run fell from
++24.6 to +12.5 ps and the port skew rose from 40.9 to 52.3 ps, since the
+partitions' arcs are now heavier; in exchange flat timing, which the
+whole run does not do (its note above), now agrees with it.
+
+Own checks
+----------
+
+On the sixth top's final databases (``CHECK_STAGE=final``):
+
+- ``make floorplan-check slvt-check xprop-check wells-check``: pass (SLVT
+  bank 5.5%, sweep 6.9%, top 0 of 22,108 cells; 31 control outputs known
+  after reset; 1891 n-well regions in the GDS, each with a tap).
+- ``make -j2 scan-check``: scan shift passes on every chain of rce_bank,
+  rce_sweep and rce_top (the top: 24 chains, 23,464 flops).
+- ``make ir-levels`` on the whole run's report: fails, on the one-point
+  partition loads of the ``ir`` check (pending ``ir_levels``): the top's
+  own cells VDD 2.358%, VSS 11.542%; top plus bank 3.021% and 12.218%.
+- The deliberate faults were not run by hand on these databases; CI runs
+  them on its own build.
+
+CI (``.ci/run`` in a fresh clone of 0f69601, empty HOME) passed, status 0.

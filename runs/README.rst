@@ -311,14 +311,14 @@ counts are empty where the run stopped before routing.
      -
      - 22,052 of its own
      - ``2026-12-24-sixth-top.rst``
-   * - sixth top, final with its ECO, flat timing
+   * - sixth top, final with its ECO, whole run (OPEN: ir, lvs), flat timing (pass)
      - ``rce_top``
-     - final, GDS, flat timing
-     - +12.5 (stage and flat)
+     - final, GDS, whole run, flat timing
+     - +12.5 (stage, whole run and flat)
      - 0
-     - +9.6 (FF; flat +8.9)
+     - +8.9 (FF, whole run and flat; stage +9.6)
      - 0
-     - 0 router markers
+     - 0 in judged rules
      - 22,108 of its own
      - ``2026-12-24-sixth-top.rst``
 

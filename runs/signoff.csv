@@ -32,16 +32,16 @@ rce_sweep,wire_length_um,130770
 rce_top,bench_hot_updates_per_cycle,1
 rce_top,bench_random_updates_per_cycle,4
 rce_top,bench_recheck_round_trip_cycles,7
-rce_top,cell_area_um2,3341.75
+rce_top,cell_area_um2,3323.37
 rce_top,core_area_um2,72938.7
 rce_top,die_area_um2,72938.7
 rce_top,excepted_endpoints,1638
 rce_top,exceptions,20
-rce_top,hold_slack_ns,0.009051
+rce_top,hold_slack_ns,0.008875
 rce_top,max_delays_ns,13.676
 rce_top,period_ns,1.176
-rce_top,power_mw,251.982
-rce_top,setup_slack_ns,0.024623
+rce_top,power_mw,252.024
+rce_top,setup_slack_ns,0.012489
 rce_top,synth_cells,15765
 rce_top,timed_endpoints,16594
-rce_top,wire_length_um,203652
+rce_top,wire_length_um,203526

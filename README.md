@@ -19,7 +19,9 @@ registers' mean clock latency.
 The partitions' whole runs end SIGNOFF PASS (bank setup +88.4 ps, hold
 +10.0 ps; sweep +205.9 ps, +12.2 ps). The sixth top's final stage reads
 setup +12.5 ps (SS) and hold +9.6 ps (FF) with no DRC marker; its whole
-run is in `runs/2026-12-24-sixth-top.rst`. The top's whole runs end
+run meets setup (+12.5 ps) and hold (+8.9 ps), port-register skew,
+clock-pin slew and slew, and DRC finds no marker in a judged rule. The
+top's whole runs end
 SIGNOFF OPEN on the two checks that cannot serve this design as it
 stands (the `tool:` rows in `signoff/pending`): `ir` puts each partition's
 power on one node at its centre, and `lvs` counts only the top cell's own
@@ -53,20 +55,20 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Bank cells | about 23,000 | 22,866 synthesized, 22,243 placed | `runs/2026-12-22-placement.rst` |
 | Sweep cells | about 19,000 | 20,139 synthesized, 19,676 placed | `runs/2026-12-22-placement.rst` |
 | Top cells of its own | about 12,000 | 15,630 placed | `runs/2026-12-22-placement.rst` |
-| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.9%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-fifth-top.rst` |
+| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.9%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-sixth-top.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.66%, sweep 0.29%; top's own cells VDD 2.32%, VSS 11.57% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the fifth top's whole run, `runs/2026-12-24-fifth-top.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.66%, sweep 0.29%; top's own cells VDD 2.36%, VSS 11.54% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the sixth top's whole run, `runs/2026-12-24-sixth-top.rst` |
 | Flat timing across both levels | met in every instance | func SS setup +12.5 ps, func FF hold +8.9 ps, shift SS/FF hold +32.1/+11.8 ps (pass) | `make flat-timing` on the sixth top, `runs/2026-12-24-sixth-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +88.4 ps, sweep +205.9 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +10.0 ps, sweep +12.2 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 28.7 ps, sweep 15.5 ps (SS) | whole runs (`clocks`), `runs/2026-12-23-fourth-top.rst` |
-| Top setup and hold, extracted | not negative | setup +24.6 ps (SS), hold +9.1 ps (FF; partitions by their views) | fifth top's whole run, `runs/2026-12-24-fifth-top.rst` |
-| Top port skew | 5% of the period | 40.9 ps | fifth top's whole run |
-| Top clock-pin slew, TT | at most 60 ps | 28.6 ps | fifth top's whole run |
-| Top slew, SS | at most 0.32 ns | no pin over | fifth top's whole run |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth and the fifth |
-| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the fifth top's last |
+| Top setup and hold, extracted | not negative | setup +12.5 ps (SS), hold +8.9 ps (FF; partitions by their views) | sixth top's whole run, `runs/2026-12-24-sixth-top.rst` |
+| Top port skew | 5% of the period | 52.3 ps | sixth top's whole run |
+| Top clock-pin slew, TT | at most 60 ps | 28.5 ps | sixth top's whole run |
+| Top slew, SS | at most 0.32 ns | no pin over | sixth top's whole run |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth and the sixth |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the sixth top's last |
 
 ## Layout of the repository
 
