@@ -25,47 +25,61 @@ set data_inputs [get_ports {rst_n upd_* rck_* evt_credit reg_req reg_write reg_a
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [all_outputs]
 
-# Port budgets against the partition's mean clock arrival. Every port is
-# registered on both sides of the spine. The longest delays are shares of
-# the period; the shortest are the top register's own hold figures, which
-# no period changes.
+# Port budgets against the partition's mean clock arrival, one pair for
+# each group of ports. Every port is registered on both sides of the spine.
+# The figures come from flat timing of the whole hierarchy (doc/budgets.rst,
+# "Delays as the sixth flat timing used them"): the latest delay that flat
+# timing used at SS plus 20 ps and the earliest at FF less 10 ps, rounded
+# outward to 5 ps. The scan ports keep the spine's shares of the period
+# (0.20 and 0.16) and the top register's hold figures, since scan_en holds
+# their paths off in this mode; the shift mode times them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max [expr {0.20 * $clk_period}]
-set output_max [expr {0.16 * $clk_period}]
-set input_min 24
-set output_min -12
 
-# update link and credits
-set_input_delay {*}$outside -max $input_max [get_ports {upd_valid* upd_index* upd_delta*}]
-set_input_delay {*}$outside -min $input_min [get_ports {upd_valid* upd_index* upd_delta*}]
-set_output_delay {*}$outside -max $output_max [get_ports upd_credit*]
-set_output_delay {*}$outside -min $output_min [get_ports upd_credit*]
+# update link in
+set_input_delay {*}$outside -max 235 [get_ports {upd_valid* upd_index* upd_delta*}]
+set_input_delay {*}$outside -min -20 [get_ports {upd_valid* upd_index* upd_delta*}]
 
-# recheck and answer
-set_input_delay {*}$outside -max $input_max [get_ports rck_*]
-set_input_delay {*}$outside -min $input_min [get_ports rck_*]
-set_output_delay {*}$outside -max $output_max [get_ports ans_*]
-set_output_delay {*}$outside -min $output_min [get_ports ans_*]
+# update credits out
+set_output_delay {*}$outside -max 405 [get_ports upd_credit*]
+set_output_delay {*}$outside -min 35 [get_ports upd_credit*]
 
-# zero events
-set_output_delay {*}$outside -max $output_max [get_ports {evt_valid* evt_index*}]
-set_output_delay {*}$outside -min $output_min [get_ports {evt_valid* evt_index*}]
-set_input_delay {*}$outside -max $input_max [get_ports evt_credit]
-set_input_delay {*}$outside -min $input_min [get_ports evt_credit]
+# rechecks in
+set_input_delay {*}$outside -max 285 [get_ports rck_*]
+set_input_delay {*}$outside -min -10 [get_ports rck_*]
 
-# register bus
-set_input_delay {*}$outside -max $input_max [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -min $input_min [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max $output_max [get_ports {reg_ack reg_rdata* clear_done}]
-set_output_delay {*}$outside -min $output_min [get_ports {reg_ack reg_rdata* clear_done}]
+# answers out
+set_output_delay {*}$outside -max 190 [get_ports ans_*]
+set_output_delay {*}$outside -min -40 [get_ports ans_*]
+
+# zero events out
+set_output_delay {*}$outside -max 160 [get_ports {evt_valid* evt_index*}]
+set_output_delay {*}$outside -min -35 [get_ports {evt_valid* evt_index*}]
+
+# zero event credit in
+set_input_delay {*}$outside -max 170 [get_ports evt_credit]
+set_input_delay {*}$outside -min -5 [get_ports evt_credit]
+
+# register bus in
+set_input_delay {*}$outside -max 275 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -min 5 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+
+# register bus out
+set_output_delay {*}$outside -max 205 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min -30 [get_ports {reg_ack reg_rdata*}]
+
+# clear done out
+set_output_delay {*}$outside -max 190 [get_ports clear_done]
+set_output_delay {*}$outside -min -5 [get_ports clear_done]
 
 # reset
-set_input_delay {*}$outside -max $input_max [get_ports rst_n]
-set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+set_input_delay {*}$outside -max 290 [get_ports rst_n]
+set_input_delay {*}$outside -min 10 [get_ports rst_n]
 
-# scan, on the same spine budget as the data ports
-set_input_delay {*}$outside -max $input_max [get_ports scan_in*]
-set_input_delay {*}$outside -min $input_min [get_ports scan_in*]
-set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
-set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
+# scan in, on the spine's shares
+set_input_delay {*}$outside -max 235 [get_ports scan_in*]
+set_input_delay {*}$outside -min 24 [get_ports scan_in*]
+
+# scan out, on the spine's shares
+set_output_delay {*}$outside -max 188 [get_ports scan_out*]
+set_output_delay {*}$outside -min -12 [get_ports scan_out*]

@@ -448,9 +448,12 @@ crossing is one flop-to-flop path. The top's share of the period is
 derived in ``doc/budgets.rst`` from Steiner estimates of the spine nets and
 the buffered wire delay at SS: 20% of the period on partition inputs and
 16% on outputs, with fixed hold figures. All four banks use the one set, and
-the sweep the same figures. The budgets are replaced once from the first
-flat timing with extracted parasitics across both levels, which has not run
-yet.
+the sweep the same figures. That first budget was replaced once, from the
+flat timing with extracted parasitics across both levels of the sixth top,
+the first whose partitions are tapped on their registers' mean latency: each
+group of ports of each partition has the latest delay that flat timing used
+at SS plus 20 ps and the earliest at FF less 10 ps. Those budgets are
+frozen; ``doc/budgets.rst`` keeps them beside the first ones.
 
 RTL freeze
 ----------

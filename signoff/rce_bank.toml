@@ -7,9 +7,71 @@ synth = "build/rce_bank/synth.v"
 odb = "build/rce_bank/final.odb"
 gds = "build/rce_bank/final.gds"
 
-# port budgets of the partition, one set for every instance (doc/budgets.rst)
+# port budgets of the partition, one set for every instance, per group of
+# ports as in the functional constraints (doc/budgets.rst). "*" holds the
+# loosest figures of all groups, and each group tightens it to its own.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.024, 0.170]
+output_ns = [0.035, 0.160]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [-0.020, 0.235]
+output_ns = [0.035, 0.405]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rck_*"
+modes = ["func"]
+input_ns = [-0.010, 0.285]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ans_*"
+modes = ["func"]
+output_ns = [-0.040, 0.190]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+input_ns = [-0.005, 0.170]
+output_ns = [-0.035, 0.160]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.005, 0.275]
+output_ns = [-0.030, 0.205]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clear_done"
+modes = ["func"]
+output_ns = [-0.005, 0.190]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.010, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.024, 0.235]
 output_ns = [-0.012, 0.188]

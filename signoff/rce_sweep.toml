@@ -7,9 +7,79 @@ synth = "build/rce_sweep/synth.v"
 odb = "build/rce_sweep/final.odb"
 gds = "build/rce_sweep/final.gds"
 
-# port budgets of the partition, one set for every instance (doc/budgets.rst)
+# port budgets of the partition, one set for every instance, per group of
+# ports as in the functional constraints (doc/budgets.rst). "*" holds the
+# loosest figures of all groups, and each group tightens it to its own.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.055, 0.125]
+output_ns = [0.030, 0.155]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+input_ns = [-0.005, 0.205]
+output_ns = [-0.015, 0.155]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rck_*"
+modes = ["func"]
+output_ns = [-0.005, 0.855]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ans_*"
+modes = ["func"]
+input_ns = [-0.015, 0.245]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ep_*"
+modes = ["func"]
+input_ns = [0.010, 0.265]
+output_ns = [0.030, 0.195]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fre_*"
+modes = ["func"]
+input_ns = [-0.010, 0.125]
+output_ns = [0.005, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.005, 0.265]
+output_ns = [-0.015, 0.170]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clear_done"
+modes = ["func"]
+output_ns = [0.020, 0.195]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.055, 0.285]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.024, 0.235]
 output_ns = [-0.012, 0.188]
