@@ -74,6 +74,8 @@ ci:
 # sign-off run of each level, then the project's own checks on the routed
 # databases. RECORD=--record adds the runs to runs/signoff.csv. A run that
 # ends OPEN, with every failure on the pending list, lets the next go on.
+# Every own check runs even when an earlier one fails (the failing ones are
+# listed in signoff/pending), and the target fails if any did.
 RECORD ?=
 SIGNOFF_JOBS ?= 5
 
@@ -83,11 +85,15 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
-	$(MAKE) floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final
-	$(MAKE) -j2 scan-check CHECK_STAGE=final
-	$(MAKE) -j2 flat-timing FLAT_THREADS=4
-	$(MAKE) ir-levels
-	$(MAKE) floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault ir-levels-fault wells-fault CHECK_STAGE=final
+	status=0; \
+	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final || status=1; \
+	$(MAKE) -k -j2 scan-check CHECK_STAGE=final || status=1; \
+	$(MAKE) -k -j2 flat-timing FLAT_THREADS=4 || status=1; \
+	$(MAKE) budget-check || status=1; \
+	$(MAKE) ir-levels || status=1; \
+	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
+	  ir-levels-fault wells-fault CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

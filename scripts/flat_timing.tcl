@@ -150,19 +150,33 @@ if {[llength $unannotated]} {
 # required time there). Setup figures are the latest, hold figures the
 # earliest. A port that the flat design leaves unread or undriven has none.
 # Each group keeps its worst port over the instances of its partition.
+#
+# The constraints' reference (at_mean_arrival) is a flip-flop whose clock
+# latency, midway between early and late, is nearest the partition's mean,
+# and a delay counts from that pin's late arrival for setup and its early
+# arrival for hold. So the setup figures here count from the mean late
+# arrival at the instance's flip-flops and the hold figures from the mean
+# early arrival. Clock gates and macros are left out, as the constraints
+# leave them out.
 proc mean_register_arrival {instance} {
-  set total 0.0
+  set late 0.0
+  set early 0.0
   set count 0
-  foreach pin [get_pins -quiet $instance/*/CLK] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival < -1e6} continue
-    set total [expr {$total + $arrival}]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match $instance/* $name]} continue
+    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $min eq "" || abs($max) > 1e6 || abs($min) > 1e6} continue
+    set late [expr {$late + $max}]
+    set early [expr {$early + $min}]
     incr count
   }
   if {!$count} {
     return ""
   }
-  return [expr {$total / $count}]
+  return [list [expr {$late / $count}] [expr {$early / $count}] $count]
 }
 
 proc inside_pins {instance port direction} {
@@ -187,12 +201,14 @@ if {$mode eq "func"} {
   set read 0
   foreach instance [dict keys $parasitics] {
     set level [expr {[string match u_bank* $instance] ? "rce_bank" : "rce_sweep"}]
-    set mean [mean_register_arrival $instance]
-    if {$mean eq ""} {
+    set means [mean_register_arrival $instance]
+    if {$means eq ""} {
       fail "budget $mode $corner: no register clock arrival in $instance"
       continue
     }
-    puts [format "%s registers' mean clock arrival %.1f ps" $instance $mean]
+    lassign $means mean_late mean_early count
+    puts [format "%s: %d flip-flops' mean clock arrival %.1f ps late, %.1f ps early" \
+      $instance $count $mean_late $mean_early]
     foreach hier [get_pins $instance/*] {
       set port [string range [get_full_name $hier] [string length $instance/] end]
       if {$port in {clk VDD VSS}} continue
@@ -204,13 +220,13 @@ if {$mode eq "func"} {
         foreach pin [inside_pins $instance $port input] {
           set max [get_property $pin arrival_max_fall]
           foreach value [list [get_property $pin arrival_max_rise] $max] {
-            if {$value ne "" && $value > -1e6 && ($late eq "" || $value - $mean > $late)} {
-              set late [expr {$value - $mean}]
+            if {$value ne "" && $value > -1e6 && ($late eq "" || $value - $mean_late > $late)} {
+              set late [expr {$value - $mean_late}]
             }
           }
           foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] {
-            if {$value ne "" && $value < 1e6 && ($early eq "" || $value - $mean < $early)} {
-              set early [expr {$value - $mean}]
+            if {$value ne "" && $value < 1e6 && ($early eq "" || $value - $mean_early < $early)} {
+              set early [expr {$value - $mean_early}]
             }
           }
         }
@@ -219,12 +235,12 @@ if {$mode eq "func"} {
           set arrival [get_property $pin arrival_max_rise]
           set slack [get_property $pin slack_max]
           if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
-            set late [expr {$period + $mean - ($arrival + $slack)}]
+            set late [expr {$period + $mean_late - ($arrival + $slack)}]
           }
           set arrival [get_property $pin arrival_min_rise]
           set slack [get_property $pin slack_min]
           if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
-            set early [expr {$mean - ($arrival - $slack)}]
+            set early [expr {$mean_early - ($arrival - $slack)}]
           }
         }
       }
