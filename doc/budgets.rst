@@ -12,10 +12,15 @@ the shift mode, and the shortest are fixed hold figures.
 All four bank instances use the one bank set, and the sweep uses the same
 figures, because its ports see the same spine.
 
-That first budget was replaced once, from the flat timing of the sixth top,
-by a budget for each group of ports of each partition (the last section),
-and that budget is frozen. The sections between keep the figures of the
-earlier flat timings and why they were not used.
+That first budget was replaced, from the flat timing of the sixth top, by a
+budget for each group of ports of each partition ('Delays as the sixth flat
+timing used them'). The sections before it keep the figures of the earlier
+flat timings and why they were not used. 'The reference of the flat
+figures' shows that those figures counted hold delays from a reference
+about 37 ps later than the constraints', so the output groups' minimums
+fall short, and the last section that the seventh top overruns four input
+groups' maximums; the budgets are not frozen until both are settled
+(pending ``port_budgets``).
 
 Spine nets
 ----------
@@ -590,8 +595,10 @@ The "after" figures are the partitions' functional budgets from the
 rebudget on: ``constraints/rce_bank.func.sdc`` and ``rce_sweep.func.sdc``
 give each group its pair, and the ``[[timing.port]]`` entries of the
 partitions' sign-off configurations hold the SDC to them (``"*"`` carries
-the loosest figures of all groups, and each group tightens it). They are
-frozen. The shift mode keeps its shares of its own period. Apart from the
+the loosest figures of all groups, and each group tightens it). They were
+applied at commit e546caa. The shift mode keeps its shares of its own
+period. The figures below count from the reference that the next section
+finds wrong; apart from the
 scan ports and the sweep's ``rck_valid``,
 the earliest inputs now arrive at most 6.3 ps before the partition's mean
 clock at FF (the bank's ``upd_delta``; 56 ps on the second top), and the
@@ -843,3 +850,316 @@ latest output takes 384.5 ps (the bank's ``upd_credit``).
      - -12
      - +131.4
      - -12
+
+The reference of the flat figures
+---------------------------------
+
+Up to the sixth top, ``scripts/flat_timing.tcl`` counted every port delay
+from the mean late arrival (``arrival_max_rise``) over all clock pins of an
+instance, its 120 clock gates included. The constraints count from the
+reference pin that ``at_mean_arrival`` picks, a flip-flop whose latency,
+midway between early and late, is nearest the mean: a scratch session on the
+bank's final database at FF (its functional SDC and SPEF) shows the -max
+input delay added to that pin's late arrival (189.1 ps) and the -min delay
+to its early arrival (161.0 ps). The flat figures' reference was therefore
+about right for setup and late by the spread between the late and the
+early arrival for hold. Re-read on the sixth top's databases (scratch
+sessions of the corrected script, func, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance, corner
+     - Old reference (ps)
+     - Flip-flops' mean late (ps)
+     - Flip-flops' mean early (ps)
+   * - ``u_bank0``, FF
+     - 284.6
+     - 286.1
+     - 247.3
+   * - ``u_sweep``, FF
+     - 275.5
+     - 277.0
+     - 239.5
+   * - ``u_bank0``, SS
+     - 469.6
+     - 472.3
+     - 405.1
+   * - ``u_sweep``, SS
+     - 460.7
+     - 463.4
+     - 398.3
+
+So the sixth figures' setup side stands within 3 ps, while every earliest
+figure is about 37 ps too late: input minimums came out pessimistic, and
+output minimums, which set the partition's hold at its outputs, optimistic.
+Against the corrected sixth figures the budgets applied at e546caa cover
+all maximums with 17 ps or more, every input minimum with 46 ps or more,
+and none of the 11 output groups' minimums (short by 21.5 to 26.2 ps). A
+scratch session on the rebuilt bank (final database, FF) with its output
+minimums set to the corrected figures less 10 ps leaves ``reg_rdata`` at
+-25.0 ps and ``ans_index`` at -19.5 ps of hold slack: a group's minimum is
+its worst port's, and it binds the group's other ports too.
+
+Since commit ebe9247 the script counts setup figures from the flip-flops'
+mean late arrival and hold figures from their mean early arrival, gates and
+macros left out, and ``make budget-check`` (``scripts/budget_check.py``)
+holds the budgets in the functional SDCs against them.
+
+Budgets against the seventh flat timing
+---------------------------------------
+
+The seventh top (``runs/2026-12-24-seventh-top.rst``) stands on partitions
+rebuilt with the budgets of e546caa. Its flat timing passes, and ``make
+budget-check`` on it fails; the table is that check's output
+(``build/flat/budget_check.rst``), pasted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Group
+     - Direction
+     - Maximum (ps)
+     - Latest used, SS (ps)
+     - Setup margin (ps)
+     - Minimum (ps)
+     - Earliest used, FF (ps)
+     - Hold margin (ps)
+     - Covered
+   * - ``rce_bank``
+     - ans
+     - output
+     - 190
+     - +151.0
+     - +39.0
+     - -40
+     - -55.5
+     - -15.5
+     - no
+   * - ``rce_bank``
+     - clear
+     - output
+     - 190
+     - +182.5
+     - +7.5
+     - -5
+     - -11.9
+     - -6.9
+     - no
+   * - ``rce_bank``
+     - evt
+     - input
+     - 170
+     - +141.5
+     - +28.5
+     - -5
+     - +45.3
+     - +50.3
+     - yes
+   * - ``rce_bank``
+     - evt
+     - output
+     - 160
+     - +130.0
+     - +30.0
+     - -35
+     - -53.4
+     - -18.4
+     - no
+   * - ``rce_bank``
+     - rck
+     - input
+     - 285
+     - +316.5
+     - -31.5
+     - -10
+     - +38.5
+     - +48.5
+     - no
+   * - ``rce_bank``
+     - reg
+     - input
+     - 275
+     - +357.1
+     - -82.1
+     - 5
+     - +43.8
+     - +38.8
+     - no
+   * - ``rce_bank``
+     - reg
+     - output
+     - 205
+     - +170.0
+     - +35.0
+     - -30
+     - -48.4
+     - -18.4
+     - no
+   * - ``rce_bank``
+     - rst
+     - input
+     - 290
+     - +276.1
+     - +13.9
+     - 10
+     - +60.1
+     - +50.1
+     - yes
+   * - ``rce_bank``
+     - upd
+     - input
+     - 235
+     - +268.5
+     - -33.5
+     - -20
+     - +33.8
+     - +53.8
+     - no
+   * - ``rce_bank``
+     - upd
+     - output
+     - 405
+     - +393.8
+     - +11.2
+     - 35
+     - +29.2
+     - -5.8
+     - no
+   * - ``rce_sweep``
+     - ans
+     - input
+     - 245
+     - +185.7
+     - +59.3
+     - -15
+     - +38.5
+     - +53.5
+     - yes
+   * - ``rce_sweep``
+     - clear
+     - output
+     - 195
+     - +146.2
+     - +48.8
+     - 20
+     - -16.1
+     - -36.1
+     - no
+   * - ``rce_sweep``
+     - ep
+     - input
+     - 265
+     - +226.9
+     - +38.1
+     - 10
+     - +68.1
+     - +58.1
+     - yes
+   * - ``rce_sweep``
+     - ep
+     - output
+     - 195
+     - +176.5
+     - +18.5
+     - 30
+     - +17.7
+     - -12.3
+     - no
+   * - ``rce_sweep``
+     - evt
+     - input
+     - 205
+     - +166.0
+     - +39.0
+     - -5
+     - +36.8
+     - +41.8
+     - yes
+   * - ``rce_sweep``
+     - evt
+     - output
+     - 155
+     - +116.7
+     - +38.3
+     - -15
+     - -32.1
+     - -17.1
+     - no
+   * - ``rce_sweep``
+     - fre
+     - input
+     - 125
+     - +97.7
+     - +27.3
+     - -10
+     - +41.5
+     - +51.5
+     - yes
+   * - ``rce_sweep``
+     - fre
+     - output
+     - 290
+     - +236.3
+     - +53.7
+     - 5
+     - -55.4
+     - -60.4
+     - no
+   * - ``rce_sweep``
+     - rck
+     - output
+     - 855
+     - +843.0
+     - +12.0
+     - -5
+     - -23.6
+     - -18.6
+     - no
+   * - ``rce_sweep``
+     - reg
+     - input
+     - 265
+     - +338.6
+     - -73.6
+     - 5
+     - +54.9
+     - +49.9
+     - no
+   * - ``rce_sweep``
+     - reg
+     - output
+     - 170
+     - +129.7
+     - +40.3
+     - -15
+     - -41.7
+     - -26.7
+     - no
+   * - ``rce_sweep``
+     - rst
+     - input
+     - 285
+     - +263.9
+     - +21.1
+     - 55
+     - +102.9
+     - +47.9
+     - yes
+
+Two kinds of miss stand (pending ``port_budgets``):
+
+- The output groups' minimums, for the reason in the section before, by
+  5.8 to 60.4 ps (the sweep's ``fre`` outputs the most).
+- The top overruns the maximum of four input groups: the bank's ``reg``
+  inputs by 82.1 ps, the sweep's ``reg`` inputs by 73.6 ps, the bank's
+  ``upd`` and ``rck`` inputs by 33.5 and 31.5 ps. The top is timed on the
+  partitions' Liberty views, which carry their real inside delays, so it
+  may spend what a partition leaves over; nothing holds the top to its
+  share, and flat timing still passes (setup +17.7 ps).
+
+What is left to do: set the output minimums from figures on the corrected
+reference, and hold the top to its share of each crossing (for example by
+timing the top against views whose port arcs carry the budget), then
+rebuild and freeze.

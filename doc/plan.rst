@@ -452,8 +452,12 @@ the sweep the same figures. That first budget was replaced once, from the
 flat timing with extracted parasitics across both levels of the sixth top,
 the first whose partitions are tapped on their registers' mean latency: each
 group of ports of each partition has the latest delay that flat timing used
-at SS plus 20 ps and the earliest at FF less 10 ps. Those budgets are
-frozen; ``doc/budgets.rst`` keeps them beside the first ones.
+at SS plus 20 ps and the earliest at FF less 10 ps; ``doc/budgets.rst``
+keeps them beside the first ones. Flat timing had counted those figures'
+hold delays from a reference that the constraints do not use, so the output
+groups' minimums are short of what the top needs; they are to be corrected
+once from flat timing on the constraints' own reference, and the budgets
+then frozen (pending ``port_budgets``).
 
 RTL freeze
 ----------

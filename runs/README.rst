@@ -321,6 +321,46 @@ counts are empty where the run stopped before routing.
      - 0 in judged rules
      - 22,108 of its own
      - ``2026-12-24-sixth-top.rst``
+   * - bank, budgets per group of ports (e546caa), final, whole run (PASS)
+     - ``rce_bank``
+     - final, GDS, views, whole run
+     - +50.7
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 26,451
+     - ``2026-12-24-seventh-top.rst``
+   * - sweep, budgets per group of ports (e546caa), final, whole run (PASS)
+     - ``rce_sweep``
+     - final, GDS, views, whole run
+     - +84.8 (whole run +74.8)
+     - 0
+     - +7.7 (FF; whole run +3.1, shift FF)
+     - 0
+     - 0
+     - 24,185
+     - ``2026-12-24-seventh-top.rst``
+   * - seventh top, on those partitions, global route
+     - ``rce_top``
+     - global route
+     - -53.8
+     - -162.5
+     - +7.0 (FF)
+     - 0
+     -
+     - 21,169 of its own
+     - ``2026-12-24-seventh-top.rst``
+   * - seventh top, final with its ECO, whole run (OPEN: ir, lvs), flat timing (pass), budget check (fail)
+     - ``rce_top``
+     - final, GDS, whole run, flat timing
+     - +6.7 (stage; whole run +8.4, flat +17.7)
+     - 0
+     - +6.7 (FF, stage; whole run +5.7; flat +5.8 FF, +1.8 SS)
+     - 0
+     - 0 in judged rules
+     - 21,231 of its own
+     - ``2026-12-24-seventh-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

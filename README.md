@@ -11,15 +11,14 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
 **Status: not signed off.** Every level has been built from an empty
-build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`);
-the sixth top was built on the same partitions at commits 202290c and
-0f69601 (`runs/2026-12-24-sixth-top.rst`), with the partitions' views now
-on their final SPEFs and the top's tree tapping each partition on its
-registers' mean clock latency.
-The partitions' whole runs end SIGNOFF PASS (bank setup +88.4 ps, hold
-+10.0 ps; sweep +205.9 ps, +12.2 ps). The sixth top's final stage reads
-setup +12.5 ps (SS) and hold +9.6 ps (FF) with no DRC marker; its whole
-run meets setup (+12.5 ps) and hold (+8.9 ps), port-register skew,
+build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`).
+The seventh top and both partitions were built again at commit e546caa,
+which gives each group of partition ports its own budget from the sixth
+top's flat timing (`runs/2026-12-24-seventh-top.rst`). The partitions'
+whole runs end SIGNOFF PASS (bank setup +50.7 ps, hold +11.2 ps; sweep
++74.8 ps, +3.1 ps). The seventh top's final stage reads setup +6.7 ps (SS)
+and hold +6.7 ps (FF) with no DRC marker; its whole run meets setup
+(+8.4 ps) and hold (+5.7 ps), port-register skew (51.3 ps of 58.8 ps),
 clock-pin slew and slew, and DRC finds no marker in a judged rule. The
 top's whole runs end
 SIGNOFF OPEN on the two checks that cannot serve this design as it
@@ -27,12 +26,13 @@ stands (the `tool:` rows in `signoff/pending`): `ir` puts each partition's
 power on one node at its centre, and `lvs` counts only the top cell's own
 taps for its n-wells. `make ir-levels` and `make wells-check` stand in for
 them; the first fails on the same one-node loads, the second passes. Flat
-timing across both levels passes on the sixth top in both modes at SS and
-FF (func SS setup +12.5 ps, func FF hold +8.9 ps). The port budgets are
-still the first ones: the rebudget from the sixth top's flat figures is
-worked out in `doc/budgets.rst` but not applied, since it rebuilds both
-partitions and the top. The RTL is frozen at commit c77ee73. Figures name
-their run.
+timing across both levels passes on the seventh top in both modes at SS
+and FF (func SS setup +17.7 ps, func FF hold +5.8 ps). The port budgets
+are applied but not frozen: `make budget-check` finds the output groups'
+minimums short (flat timing had counted them from a reference about 37 ps
+off the constraints', since fixed) and the top over its share on four
+input groups (pending `port_budgets`, `doc/budgets.rst`). The RTL is frozen
+at commit c77ee73. Figures name their run.
 
 ## Targets and results
 
@@ -55,20 +55,20 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Bank cells | about 23,000 | 22,866 synthesized, 22,243 placed | `runs/2026-12-22-placement.rst` |
 | Sweep cells | about 19,000 | 20,139 synthesized, 19,676 placed | `runs/2026-12-22-placement.rst` |
 | Top cells of its own | about 12,000 | 15,630 placed | `runs/2026-12-22-placement.rst` |
-| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.9%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-sixth-top.rst` |
+| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.6%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-seventh-top.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.66%, sweep 0.29%; top's own cells VDD 2.36%, VSS 11.54% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the sixth top's whole run, `runs/2026-12-24-sixth-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup +12.5 ps, func FF hold +8.9 ps, shift SS/FF hold +32.1/+11.8 ps (pass) | `make flat-timing` on the sixth top, `runs/2026-12-24-sixth-top.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.36%, VSS 11.60% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
+| Flat timing across both levels | met in every instance | func SS setup +17.7 ps, func FF hold +5.8 ps (SS +1.8 ps), shift SS/FF hold +36.1/+7.7 ps (pass) | `make flat-timing` on the seventh top, `runs/2026-12-24-seventh-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +88.4 ps, sweep +205.9 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +10.0 ps, sweep +12.2 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
-| Port skew at port registers | 5% of the period or 30 ps | bank 28.7 ps, sweep 15.5 ps (SS) | whole runs (`clocks`), `runs/2026-12-23-fourth-top.rst` |
-| Top setup and hold, extracted | not negative | setup +12.5 ps (SS), hold +8.9 ps (FF; partitions by their views) | sixth top's whole run, `runs/2026-12-24-sixth-top.rst` |
-| Top port skew | 5% of the period | 52.3 ps | sixth top's whole run |
-| Top clock-pin slew, TT | at most 60 ps | 28.5 ps | sixth top's whole run |
-| Top slew, SS | at most 0.32 ns | no pin over | sixth top's whole run |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth and the sixth |
-| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the sixth top's last |
+| Port skew at port registers | 5% of the period or 30 ps | bank 21.9 ps, sweep 27.5 ps | whole runs (`clocks`), `runs/2026-12-24-seventh-top.rst` |
+| Top setup and hold, extracted | not negative | setup +8.4 ps (SS), hold +5.7 ps (FF; partitions by their views) | seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
+| Top port skew | 5% of the period | 51.3 ps | seventh top's whole run |
+| Top clock-pin slew, TT | at most 60 ps | 27.8 ps | seventh top's whole run |
+| Top slew, SS | at most 0.32 ns | no pin over | seventh top's whole run |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth and the seventh |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the seventh top's last |
 
 ## Layout of the repository
 
@@ -108,10 +108,11 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make top-route`, `top-gds`, `top-views` | the top on the routed partitions' views, through clock tree, routing and fill, its GDS with the partitions' and its hand-off views |
 | `make top-bumps` | rewrites `signoff/rce_top.bumps.toml`, the bump feed points of the top's IR check, from its power grid |
 | `make flat-timing` | flat timing of the top with all five partitions, both modes, SS and FF, each instance's SPEF read by path |
+| `make budget-check` | the partitions' port budgets (their functional SDCs) against the delays that flat timing used, per group of ports, on the constraints' reference (run `make flat-timing` first) |
 | `make ir-levels` | the static IR drop of each level from its sign-off report, the top's read over its own cells from the run's voltage map, and the top's plus each partition's (stands in for the top's `ir` check) |
 | `make wells-check` | every n-well of the top's GDS holds a tap at some level of the hierarchy (stands in for the top's `lvs` wells item) |
-| `make flat-timing-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
-| `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then the own checks on the routed databases (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
+| `make flat-timing-fault`, `budget-check-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
+| `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one and failing at the end (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
