@@ -1163,3 +1163,180 @@ What is left to do: set the output minimums from figures on the corrected
 reference, and hold the top to its share of each crossing (for example by
 timing the top against views whose port arcs carry the budget), then
 rebuild and freeze.
+
+The second rebudget
+-------------------
+
+The second rebudget changes only the groups that the seventh flat timing
+left uncovered, from that timing's figures on the constraints' own
+reference (the section before):
+
+- every output group's minimum: the earliest figure at FF less 15 ps,
+  rounded down to 5 ps. The margin is 5 ps wider than the first
+  rebudget's, since a partition that now holds its outputs later leaves
+  the top's hold repair less to do at those crossings, and the top's own
+  figure may then come out earlier;
+- the maximum of each input group that the top overran: the latest figure
+  at SS plus 20 ps, rounded up to 5 ps. This gives the top what it used;
+  the partitions had setup slack to give (bank +50.7 ps, sweep +74.8 ps
+  in their seventh whole runs), and their registered inputs have most of
+  the period.
+
+Every other group keeps the pair applied at e546caa. The ``[[timing.port]]``
+entries of the partitions' sign-off configurations follow, and ``"*"``
+still carries the loosest figures of all groups. Figures in ps; "before"
+is e546caa, "used" the seventh flat timing (``make budget-check`` on
+``runs/2026-12-24-seventh-top.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Group
+     - Direction
+     - Maximum before
+     - Latest used, SS
+     - Maximum after
+     - Minimum before
+     - Earliest used, FF
+     - Minimum after
+   * - ``rce_bank``
+     - ans
+     - output
+     - 190
+     - +151.0
+     - 190
+     - -40
+     - -55.5
+     - -75
+   * - ``rce_bank``
+     - clear
+     - output
+     - 190
+     - +182.5
+     - 190
+     - -5
+     - -11.9
+     - -30
+   * - ``rce_bank``
+     - evt
+     - output
+     - 160
+     - +130.0
+     - 160
+     - -35
+     - -53.4
+     - -70
+   * - ``rce_bank``
+     - rck
+     - input
+     - 285
+     - +316.5
+     - 340
+     - -10
+     - +38.5
+     - -10
+   * - ``rce_bank``
+     - reg
+     - input
+     - 275
+     - +357.1
+     - 380
+     - 5
+     - +43.8
+     - 5
+   * - ``rce_bank``
+     - reg
+     - output
+     - 205
+     - +170.0
+     - 205
+     - -30
+     - -48.4
+     - -65
+   * - ``rce_bank``
+     - upd
+     - input
+     - 235
+     - +268.5
+     - 290
+     - -20
+     - +33.8
+     - -20
+   * - ``rce_bank``
+     - upd
+     - output
+     - 405
+     - +393.8
+     - 405
+     - 35
+     - +29.2
+     - 10
+   * - ``rce_sweep``
+     - clear
+     - output
+     - 195
+     - +146.2
+     - 195
+     - 20
+     - -16.1
+     - -35
+   * - ``rce_sweep``
+     - ep
+     - output
+     - 195
+     - +176.5
+     - 195
+     - 30
+     - +17.7
+     - 0
+   * - ``rce_sweep``
+     - evt
+     - output
+     - 155
+     - +116.7
+     - 155
+     - -15
+     - -32.1
+     - -50
+   * - ``rce_sweep``
+     - fre
+     - output
+     - 290
+     - +236.3
+     - 290
+     - 5
+     - -55.4
+     - -75
+   * - ``rce_sweep``
+     - rck
+     - output
+     - 855
+     - +843.0
+     - 855
+     - -5
+     - -23.6
+     - -40
+   * - ``rce_sweep``
+     - reg
+     - input
+     - 265
+     - +338.6
+     - 360
+     - 5
+     - +54.9
+     - 5
+   * - ``rce_sweep``
+     - reg
+     - output
+     - 170
+     - +129.7
+     - 170
+     - -15
+     - -41.7
+     - -60
+
+Nothing in the flow holds the top to these shares while it is built: it is
+timed on the partitions' views, which carry their real inside delays. The
+shares are held after the fact by ``make budget-check`` on the flat timing
+of the top built on the rebuilt partitions.

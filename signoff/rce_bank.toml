@@ -14,29 +14,29 @@ gds = "build/rce_bank/final.gds"
 name = "*"
 modes = ["func"]
 input_ns = [0.024, 0.170]
-output_ns = [0.035, 0.160]
+output_ns = [0.010, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "upd_*"
 modes = ["func"]
-input_ns = [-0.020, 0.235]
-output_ns = [0.035, 0.405]
+input_ns = [-0.020, 0.290]
+output_ns = [0.010, 0.405]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rck_*"
 modes = ["func"]
-input_ns = [-0.010, 0.285]
+input_ns = [-0.010, 0.340]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "ans_*"
 modes = ["func"]
-output_ns = [-0.040, 0.190]
+output_ns = [-0.075, 0.190]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -44,22 +44,22 @@ load_ff = 5.0
 name = "evt_*"
 modes = ["func"]
 input_ns = [-0.005, 0.170]
-output_ns = [-0.035, 0.160]
+output_ns = [-0.070, 0.160]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.005, 0.275]
-output_ns = [-0.030, 0.205]
+input_ns = [0.005, 0.380]
+output_ns = [-0.065, 0.205]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "clear_done"
 modes = ["func"]
-output_ns = [-0.005, 0.190]
+output_ns = [-0.030, 0.190]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -14,7 +14,7 @@ gds = "build/rce_sweep/final.gds"
 name = "*"
 modes = ["func"]
 input_ns = [0.055, 0.125]
-output_ns = [0.030, 0.155]
+output_ns = [0.000, 0.155]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -22,14 +22,14 @@ load_ff = 5.0
 name = "evt_*"
 modes = ["func"]
 input_ns = [-0.005, 0.205]
-output_ns = [-0.015, 0.155]
+output_ns = [-0.050, 0.155]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rck_*"
 modes = ["func"]
-output_ns = [-0.005, 0.855]
+output_ns = [-0.040, 0.855]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -44,7 +44,7 @@ load_ff = 5.0
 name = "ep_*"
 modes = ["func"]
 input_ns = [0.010, 0.265]
-output_ns = [0.030, 0.195]
+output_ns = [0.000, 0.195]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -52,22 +52,22 @@ load_ff = 5.0
 name = "fre_*"
 modes = ["func"]
 input_ns = [-0.010, 0.125]
-output_ns = [0.005, 0.290]
+output_ns = [-0.075, 0.290]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.005, 0.265]
-output_ns = [-0.015, 0.170]
+input_ns = [0.005, 0.360]
+output_ns = [-0.060, 0.170]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "clear_done"
 modes = ["func"]
-output_ns = [0.020, 0.195]
+output_ns = [-0.035, 0.195]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
