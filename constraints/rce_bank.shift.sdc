@@ -26,9 +26,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [all_outputs]
 
 # Port budgets against the partition's mean clock arrival. Scan ports get
-# half the shift period and the other ports keep their functional shares.
-# The shortest delays are the top register's hold figures, as in the
-# functional mode.
+# half the shift period and the other ports keep their functional shares
+# of it. A hold figure does not depend on the period: the scan ports keep
+# the top register's hold figures, and every other group has its minimum
+# from the functional constraints (doc/budgets.rst, "The second
+# rebudget").
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max [expr {0.20 * $clk_period}]
@@ -45,28 +47,30 @@ set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
 
 # update link and credits
 set_input_delay {*}$outside -max $input_max [get_ports {upd_valid* upd_index* upd_delta*}]
-set_input_delay {*}$outside -min $input_min [get_ports {upd_valid* upd_index* upd_delta*}]
+set_input_delay {*}$outside -min -20 [get_ports {upd_valid* upd_index* upd_delta*}]
 set_output_delay {*}$outside -max $output_max [get_ports upd_credit*]
-set_output_delay {*}$outside -min $output_min [get_ports upd_credit*]
+set_output_delay {*}$outside -min 10 [get_ports upd_credit*]
 
 # recheck and answer
 set_input_delay {*}$outside -max $input_max [get_ports rck_*]
-set_input_delay {*}$outside -min $input_min [get_ports rck_*]
+set_input_delay {*}$outside -min -10 [get_ports rck_*]
 set_output_delay {*}$outside -max $output_max [get_ports ans_*]
-set_output_delay {*}$outside -min $output_min [get_ports ans_*]
+set_output_delay {*}$outside -min -75 [get_ports ans_*]
 
 # zero events
 set_output_delay {*}$outside -max $output_max [get_ports {evt_valid* evt_index*}]
-set_output_delay {*}$outside -min $output_min [get_ports {evt_valid* evt_index*}]
+set_output_delay {*}$outside -min -70 [get_ports {evt_valid* evt_index*}]
 set_input_delay {*}$outside -max $input_max [get_ports evt_credit]
-set_input_delay {*}$outside -min $input_min [get_ports evt_credit]
+set_input_delay {*}$outside -min -5 [get_ports evt_credit]
 
 # register bus
 set_input_delay {*}$outside -max $input_max [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -min $input_min [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max $output_max [get_ports {reg_ack reg_rdata* clear_done}]
-set_output_delay {*}$outside -min $output_min [get_ports {reg_ack reg_rdata* clear_done}]
+set_input_delay {*}$outside -min 5 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max $output_max [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min -65 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -max $output_max [get_ports clear_done]
+set_output_delay {*}$outside -min -30 [get_ports clear_done]
 
 # reset
 set_input_delay {*}$outside -max $input_max [get_ports rst_n]
-set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+set_input_delay {*}$outside -min 10 [get_ports rst_n]

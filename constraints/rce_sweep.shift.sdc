@@ -27,9 +27,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [all_outputs]
 
 # Port budgets against the partition's mean clock arrival. Scan ports get
-# half the shift period and the other ports keep their functional shares.
-# The shortest delays are the top register's hold figures, as in the
-# functional mode.
+# half the shift period and the other ports keep their functional shares
+# of it. A hold figure does not depend on the period: the scan ports keep
+# the top register's hold figures, and every other group has its minimum
+# from the functional constraints (doc/budgets.rst, "The second
+# rebudget").
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max [expr {0.20 * $clk_period}]
@@ -46,34 +48,36 @@ set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
 
 # zero events
 set_input_delay {*}$outside -max $input_max [get_ports {evt_valid* evt_index*}]
-set_input_delay {*}$outside -min $input_min [get_ports {evt_valid* evt_index*}]
+set_input_delay {*}$outside -min -5 [get_ports {evt_valid* evt_index*}]
 set_output_delay {*}$outside -max $output_max [get_ports evt_credit*]
-set_output_delay {*}$outside -min $output_min [get_ports evt_credit*]
+set_output_delay {*}$outside -min -50 [get_ports evt_credit*]
 
 # rechecks and answers
 set_output_delay {*}$outside -max $output_max [get_ports rck_*]
-set_output_delay {*}$outside -min $output_min [get_ports rck_*]
+set_output_delay {*}$outside -min -40 [get_ports rck_*]
 set_input_delay {*}$outside -max $input_max [get_ports ans_*]
-set_input_delay {*}$outside -min $input_min [get_ports ans_*]
+set_input_delay {*}$outside -min -15 [get_ports ans_*]
 
 # epoch port
 set_input_delay {*}$outside -max $input_max [get_ports {ep_stamp_* ep_retire_*}]
-set_input_delay {*}$outside -min $input_min [get_ports {ep_stamp_* ep_retire_*}]
+set_input_delay {*}$outside -min 10 [get_ports {ep_stamp_* ep_retire_*}]
 set_output_delay {*}$outside -max $output_max [get_ports ep_current*]
-set_output_delay {*}$outside -min $output_min [get_ports ep_current*]
+set_output_delay {*}$outside -min 0 [get_ports ep_current*]
 
 # frees
 set_output_delay {*}$outside -max $output_max [get_ports {fre_valid fre_data*}]
-set_output_delay {*}$outside -min $output_min [get_ports {fre_valid fre_data*}]
+set_output_delay {*}$outside -min -75 [get_ports {fre_valid fre_data*}]
 set_input_delay {*}$outside -max $input_max [get_ports fre_credit]
-set_input_delay {*}$outside -min $input_min [get_ports fre_credit]
+set_input_delay {*}$outside -min -10 [get_ports fre_credit]
 
 # register bus
 set_input_delay {*}$outside -max $input_max [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -min $input_min [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max $output_max [get_ports {reg_ack reg_rdata* clear_done}]
-set_output_delay {*}$outside -min $output_min [get_ports {reg_ack reg_rdata* clear_done}]
+set_input_delay {*}$outside -min 5 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max $output_max [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min -60 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -max $output_max [get_ports clear_done]
+set_output_delay {*}$outside -min -35 [get_ports clear_done]
 
 # reset
 set_input_delay {*}$outside -max $input_max [get_ports rst_n]
-set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+set_input_delay {*}$outside -min 55 [get_ports rst_n]

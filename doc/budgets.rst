@@ -1340,3 +1340,19 @@ Nothing in the flow holds the top to these shares while it is built: it is
 timed on the partitions' views, which carry their real inside delays. The
 shares are held after the fact by ``make budget-check`` on the flat timing
 of the top built on the rebuilt partitions.
+
+The shift mode's minimums
+-------------------------
+
+Up to the second rebudget the shift constraints gave every non-scan port
+the first uniform hold figures (inputs 24 ps, outputs -12 ps), while the
+functional constraints had each group's own. The sweep's whole run on the
+partitions rebuilt for the second rebudget failed the shift mode's hold by
+1.8 ps (``rst_n`` to ``reset_n``'s D at SS; -1.9 ps at TT, -1.6 ps at FF):
+the flow repairs hold against the functional minimum of ``rst_n``, 55 ps,
+and the shift constraints asked for 24. A hold figure does not depend on
+the clock period, and the top's spine is the same in both modes, so the
+shift constraints now give every non-scan group its functional minimum;
+the maximums stay the functional shares of the shift period, and the scan
+ports keep theirs. The shift entries of the partitions' ``[[timing.port]]``
+follow, one for each group.

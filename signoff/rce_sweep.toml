@@ -86,11 +86,74 @@ output_ns = [-0.012, 0.188]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Shift mode: every group keeps its functional minimum, since a hold figure
+# does not depend on the period, and the functional shares of the shift
+# period as maximums; the scan ports get half the period.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.024, 2.0]
-output_ns = [-0.012, 1.6]
+input_ns = [0.055, 2.0]
+output_ns = [0.000, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [-0.005, 2.0]
+output_ns = [-0.050, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rck_*"
+modes = ["shift"]
+output_ns = [-0.040, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ans_*"
+modes = ["shift"]
+input_ns = [-0.015, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ep_*"
+modes = ["shift"]
+input_ns = [0.010, 2.0]
+output_ns = [0.000, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fre_*"
+modes = ["shift"]
+input_ns = [-0.010, 2.0]
+output_ns = [-0.075, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.005, 2.0]
+output_ns = [-0.060, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clear_done"
+modes = ["shift"]
+output_ns = [-0.035, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.055, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
