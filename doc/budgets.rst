@@ -18,9 +18,11 @@ timing used them'). The sections before it keep the figures of the earlier
 flat timings and why they were not used. 'The reference of the flat
 figures' shows that those figures counted hold delays from a reference
 about 37 ps later than the constraints', so the output groups' minimums
-fall short, and the last section that the seventh top overruns four input
-groups' maximums; the budgets are not frozen until both are settled
-(pending ``port_budgets``).
+fall short, and 'Budgets against the seventh flat timing' that the seventh
+top overruns four input groups' maximums. 'The second rebudget' set those
+groups from the seventh's figures, and 'Budgets against the eighth flat
+timing' shows the eighth top's figures moving past them again: the budgets
+are not frozen (pending ``port_budgets``).
 
 Spine nets
 ----------
@@ -1356,3 +1358,276 @@ shift constraints now give every non-scan group its functional minimum;
 the maximums stay the functional shares of the shift period, and the scan
 ports keep theirs. The shift entries of the partitions' ``[[timing.port]]``
 follow, one for each group.
+
+Budgets against the eighth flat timing
+--------------------------------------
+
+The eighth top (``runs/2026-12-24-eighth-top.rst``) stands on partitions
+rebuilt with the second rebudget, and both pass their whole runs on it. Its
+flat timing passes with more room at the crossings than the seventh's
+(crossing setup +78.8 ps at SS, crossing hold +18.0 ps at FF), and ``make
+budget-check`` on it fails on 11 of the 22 groups; the table is that
+check's output (``build/flat/budget_check.rst``), pasted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Group
+     - Direction
+     - Maximum (ps)
+     - Latest used, SS (ps)
+     - Setup margin (ps)
+     - Minimum (ps)
+     - Earliest used, FF (ps)
+     - Hold margin (ps)
+     - Covered
+   * - ``rce_bank``
+     - ans
+     - output
+     - 190
+     - +191.5
+     - -1.5
+     - -75
+     - -69.9
+     - +5.1
+     - no
+   * - ``rce_bank``
+     - clear
+     - output
+     - 190
+     - +164.3
+     - +25.7
+     - -30
+     - -37.2
+     - -7.2
+     - no
+   * - ``rce_bank``
+     - evt
+     - input
+     - 170
+     - +149.0
+     - +21.0
+     - -5
+     - +59.5
+     - +64.5
+     - yes
+   * - ``rce_bank``
+     - evt
+     - output
+     - 160
+     - +136.4
+     - +23.6
+     - -70
+     - -68.1
+     - +1.9
+     - yes
+   * - ``rce_bank``
+     - rck
+     - input
+     - 340
+     - +317.9
+     - +22.1
+     - -10
+     - +34.5
+     - +44.5
+     - yes
+   * - ``rce_bank``
+     - reg
+     - input
+     - 380
+     - +352.4
+     - +27.6
+     - 5
+     - +60.4
+     - +55.4
+     - yes
+   * - ``rce_bank``
+     - reg
+     - output
+     - 205
+     - +134.9
+     - +70.1
+     - -65
+     - -67.5
+     - -2.5
+     - no
+   * - ``rce_bank``
+     - rst
+     - input
+     - 290
+     - +274.4
+     - +15.6
+     - 10
+     - +73.1
+     - +63.1
+     - yes
+   * - ``rce_bank``
+     - upd
+     - input
+     - 290
+     - +216.0
+     - +74.0
+     - -20
+     - +27.8
+     - +47.8
+     - yes
+   * - ``rce_bank``
+     - upd
+     - output
+     - 405
+     - +375.3
+     - +29.7
+     - 10
+     - -9.6
+     - -19.6
+     - no
+   * - ``rce_sweep``
+     - ans
+     - input
+     - 245
+     - +224.3
+     - +20.7
+     - -15
+     - +43.0
+     - +58.0
+     - yes
+   * - ``rce_sweep``
+     - clear
+     - output
+     - 195
+     - +108.6
+     - +86.4
+     - -35
+     - -38.8
+     - -3.8
+     - no
+   * - ``rce_sweep``
+     - ep
+     - input
+     - 265
+     - +246.5
+     - +18.5
+     - 10
+     - +76.6
+     - +66.6
+     - yes
+   * - ``rce_sweep``
+     - ep
+     - output
+     - 195
+     - +200.2
+     - -5.2
+     - 0
+     - -6.9
+     - -6.9
+     - no
+   * - ``rce_sweep``
+     - evt
+     - input
+     - 205
+     - +213.3
+     - -8.3
+     - -5
+     - +43.2
+     - +48.2
+     - no
+   * - ``rce_sweep``
+     - evt
+     - output
+     - 155
+     - +119.9
+     - +35.1
+     - -50
+     - -51.9
+     - -1.9
+     - no
+   * - ``rce_sweep``
+     - fre
+     - input
+     - 125
+     - +130.2
+     - -5.2
+     - -10
+     - +66.3
+     - +76.3
+     - no
+   * - ``rce_sweep``
+     - fre
+     - output
+     - 290
+     - +128.4
+     - +161.6
+     - -75
+     - -73.2
+     - +1.8
+     - yes
+   * - ``rce_sweep``
+     - rck
+     - output
+     - 855
+     - +836.0
+     - +19.0
+     - -40
+     - -49.7
+     - -9.7
+     - no
+   * - ``rce_sweep``
+     - reg
+     - input
+     - 360
+     - +341.8
+     - +18.2
+     - 5
+     - +58.2
+     - +53.2
+     - yes
+   * - ``rce_sweep``
+     - reg
+     - output
+     - 170
+     - +130.0
+     - +40.0
+     - -60
+     - -63.4
+     - -3.4
+     - no
+   * - ``rce_sweep``
+     - rst
+     - input
+     - 285
+     - +269.6
+     - +15.4
+     - 55
+     - +109.7
+     - +54.7
+     - yes
+
+The top's figures moved between the seventh and the eighth top, while the
+budgets were set from the seventh's:
+
+- every output group's earliest figure came 14 to 39 ps earlier (the
+  bank's ``upd_credit`` the most, +29.2 to -9.6 ps), more than the 15 ps
+  left for it, in eight groups;
+- the latest figures of the bank's ``ans`` outputs and of the sweep's
+  ``evt`` and ``fre`` inputs rose by 40.5, 47.3 and 32.5 ps, and of the
+  sweep's ``ep_current`` output by 23.7 ps, past maximums that had 39.0,
+  39.0, 27.3 and 18.5 ps to spare on the seventh.
+
+Two causes fit these moves; neither was measured apart. The top's tree
+stage taps each partition on the candidate net nearest the top registers'
+mean, and the taps moved (bank -4.5 to -10.7 ps, sweep +0.7 to -12.5 ps
+from the mean, at placement), which shifts every figure of a partition the
+same way; and the top's hold repair and placement follow the partitions'
+views, in which the partitions now hold their outputs later and take their
+inputs with more slack. Either way the top's share is what its own build
+made of it, since nothing in the top's flow holds it to the budget.
+
+So the budgets are not frozen (pending ``port_budgets``). A third rebudget
+from these figures would chase the top again. What is left to do is to
+time the top against its shares rather than against the partitions' real
+inside delays, for example with partition views whose port arcs are made
+from the budgets, and to keep the partition taps within a stated
+tolerance of the top's mean; the budgets' margins must then cover that
+tolerance and the port registers' spread (26.7 ps on the eighth top).
+

@@ -455,9 +455,15 @@ group of ports of each partition has the latest delay that flat timing used
 at SS plus 20 ps and the earliest at FF less 10 ps; ``doc/budgets.rst``
 keeps them beside the first ones. Flat timing had counted those figures'
 hold delays from a reference that the constraints do not use, so the output
-groups' minimums are short of what the top needs; they are to be corrected
-once from flat timing on the constraints' own reference, and the budgets
-then frozen (pending ``port_budgets``).
+groups' minimums were short of what the top needs. A second rebudget, from
+the seventh top's flat timing on the constraints' own reference, set every
+output group's minimum (earliest at FF less 15 ps) and the maximum of the
+four input groups that the top had overrun (latest at SS plus 20 ps), and
+the shift mode took each group's functional minimum. On the eighth top the
+partitions pass on them, but the top's own figures moved by up to 47 ps and
+11 groups are not covered. The budgets are not frozen (pending
+``port_budgets``): the top is to be timed against its shares, not against
+the partitions' real inside delays, before a last rebudget and the freeze.
 
 RTL freeze
 ----------

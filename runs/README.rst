@@ -361,6 +361,36 @@ counts are empty where the run stopped before routing.
      - 0 in judged rules
      - 21,231 of its own
      - ``2026-12-24-seventh-top.rst``
+   * - bank, second rebudget (ff0330e), final, whole run (PASS)
+     - ``rce_bank``
+     - final, GDS, views, whole run
+     - +62.2
+     - 0
+     - +5.5 (FF, stage; whole run +8.0)
+     - 0
+     - 0
+     - 26,778
+     - ``2026-12-24-eighth-top.rst``
+   * - sweep, second rebudget (ff0330e), first whole run (FAIL: shift hold -1.8 ps on ``rst_n``)
+     - ``rce_sweep``
+     - final, GDS, views, whole run
+     - +83.2
+     - 0
+     - -1.8 (shift SS, whole run)
+     - 0
+     - 0
+     - 24,070
+     - ``2026-12-24-eighth-top.rst``
+   * - sweep, shift minimums per group (21919f4), whole run (PASS)
+     - ``rce_sweep``
+     - whole run
+     - +78.5 (whole run)
+     - 0
+     - +12.7 (FF, whole run)
+     - 0
+     - 0
+     - 24,070
+     - ``2026-12-24-eighth-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

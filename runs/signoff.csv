@@ -2,33 +2,33 @@ name,figure,value
 rce_bank,bench_hot_updates_per_cycle,1
 rce_bank,bench_random_updates_per_cycle,4
 rce_bank,bench_recheck_round_trip_cycles,7
-rce_bank,cell_area_um2,3736.05
+rce_bank,cell_area_um2,3756.65
 rce_bank,core_area_um2,10281.5
 rce_bank,die_area_um2,10781.8
 rce_bank,excepted_endpoints,0
 rce_bank,exceptions,2
-rce_bank,hold_slack_ns,0.011182
+rce_bank,hold_slack_ns,0.008006
 rce_bank,period_ns,1.176
-rce_bank,power_mw,57.5366
-rce_bank,setup_slack_ns,0.050668
+rce_bank,power_mw,57.4273
+rce_bank,setup_slack_ns,0.062184
 rce_bank,synth_cells,22858
 rce_bank,timed_endpoints,18204
-rce_bank,wire_length_um,145788
+rce_bank,wire_length_um,146277
 rce_sweep,bench_hot_updates_per_cycle,1
 rce_sweep,bench_random_updates_per_cycle,4
 rce_sweep,bench_recheck_round_trip_cycles,7
-rce_sweep,cell_area_um2,3679.76
+rce_sweep,cell_area_um2,3668.3
 rce_sweep,core_area_um2,8903.1
 rce_sweep,die_area_um2,9381.55
 rce_sweep,excepted_endpoints,0
 rce_sweep,exceptions,2
-rce_sweep,hold_slack_ns,0.003141
+rce_sweep,hold_slack_ns,0.012666
 rce_sweep,period_ns,1.176
-rce_sweep,power_mw,17.181
-rce_sweep,setup_slack_ns,0.074766
+rce_sweep,power_mw,17.1014
+rce_sweep,setup_slack_ns,0.078504
 rce_sweep,synth_cells,20136
 rce_sweep,timed_endpoints,17788
-rce_sweep,wire_length_um,133454
+rce_sweep,wire_length_um,133638
 rce_top,bench_hot_updates_per_cycle,1
 rce_top,bench_random_updates_per_cycle,4
 rce_top,bench_recheck_round_trip_cycles,7
