@@ -33,7 +33,6 @@ proc extract_apart {database spef} {
 
 set base [file rootname $::env(STAGE_OUTPUT)]
 estimate_parasitics -placement
-extract_apart $::env(STAGE_INPUT) ${base}_eco.spef
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read: in open.tcl, before any
@@ -41,18 +40,42 @@ extract_apart $::env(STAGE_INPUT) ${base}_eco.spef
 # wires was 438.8 ps, where sign-off, which reads the constraints after
 # the parasitics, took one at 457.8 ps; the stage read +10.7 ps at
 # cmd_data[31] to u_ingress.cmd_ready and sign-off -8.3 ps. The
-# constraints are read again here, on the extracted wires, which gave the
-# sign-off figure in a scratch session on that top.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
+# constraints are read again after each extraction, on the extracted
+# wires, which gave the sign-off figure in a scratch session on that top.
+#
 # Slew is repaired here as well: the route stage's ECO mends the slew that
 # it finds before its own reroute, and the fifth top came out of that
 # reroute with 2 pins over 0.32 ns at SS (_20353_/Y 0.349 ns).
-set setup_slack [sta::worst_slack -max -corner slow]
-set slew_pins [sta::max_slew_violation_count]
-puts [format "setup on the routed wires %.1f ps, %d pins over the slew limit" $setup_slack $slew_pins]
-if {$setup_slack < 5.0 || $slew_pins > 0} {
+#
+# The ECO clears every signal wire and routes the whole design again, so
+# a net that met the limits before it can miss after it. On the eighth top
+# one ECO round repaired the one slew pin that it found, and sign-off then
+# read _20347_/Y, an INVx1_ASAP7_75t_R on sweep_retire_epoch[1] over the
+# spine, at 0.3338 ns at SS, a pin that the round had not flagged. So the
+# routed result is extracted and checked again after each round, and a
+# further round runs while a pin is over the slew limit or setup misses,
+# two rounds at most. The first round also runs for setup under 5 ps, as
+# before; later rounds only for a miss.
+proc eco_needed {round} {
+  set setup_slack [sta::worst_slack -max -corner slow]
+  set slew_pins [sta::max_slew_violation_count]
+  puts [format "ECO check %d: setup on the routed wires %.1f ps, %d pins over the slew limit" \
+    $round $setup_slack $slew_pins]
+  set floor [expr {$round == 0 ? 5.0 : 0.0}]
+  return [expr {$setup_slack < $floor || $slew_pins > 0}]
+}
+
+set eco_rounds 2
+set eco_input $::env(STAGE_INPUT)
+for {set round 0} {1} {incr round} {
+  extract_apart $eco_input ${base}_eco$round.spef
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  if {![eco_needed $round]} break
+  if {$round == $eco_rounds} {
+    puts "ECO: $eco_rounds rounds done and the routed wires still miss; the final reports give the figures"
+    break
+  }
   pin_access
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -76,7 +99,7 @@ if {$setup_slack < 5.0 || $slew_pins > 0} {
       incr cleared
     }
   }
-  puts "ECO: wires of $cleared nets cleared, guides kept"
+  puts "ECO round [expr {$round + 1}]: wires of $cleared nets cleared, guides kept"
   detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
   set rounds 0
   while {[check_antennas -report_file $reports/final_eco_antennas.rpt] && $rounds < 5} {
@@ -84,6 +107,9 @@ if {$setup_slack < 5.0 || $slew_pins > 0} {
     detailed_route -verbose 1 -output_drc $reports/final_eco_drc.rpt
     incr rounds
   }
+  # the next check extracts this round's wires in a session of its own
+  set eco_input ${base}_eco[expr {$round + 1}].odb
+  write_db $eco_input
 }
 
 # Supply via arrays (ECO)
