@@ -67,6 +67,7 @@ ci:
 	$(MAKE) xprop-check xprop-fault
 	$(MAKE) -j2 scan-check
 	$(MAKE) scan-fault
+	$(MAKE) budget-freeze-check budget-freeze-fault
 
 # Sign-off
 #
@@ -90,9 +91,10 @@ signoff:
 	$(MAKE) -k -j2 scan-check CHECK_STAGE=final || status=1; \
 	$(MAKE) -k -j2 flat-timing FLAT_THREADS=4 || status=1; \
 	$(MAKE) budget-check || status=1; \
+	$(MAKE) budget-freeze-check || status=1; \
 	$(MAKE) ir-levels || status=1; \
 	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
-	  ir-levels-fault wells-fault CHECK_STAGE=final || status=1; \
+	  budget-freeze-fault ir-levels-fault wells-fault CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:

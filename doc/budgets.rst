@@ -21,8 +21,10 @@ about 37 ps later than the constraints', so the output groups' minimums
 fall short, and 'Budgets against the seventh flat timing' that the seventh
 top overruns four input groups' maximums. 'The second rebudget' set those
 groups from the seventh's figures, and 'Budgets against the eighth flat
-timing' shows the eighth top's figures moving past them again: the budgets
-are not frozen (pending ``port_budgets``).
+timing' shows the eighth top's figures moving past them again. Rather than
+chase the top with a third rebudget, the budgets of the second rebudget are
+frozen ('The freeze'), and the groups that the top overruns stay open as
+the top's misses (pending ``port_budgets``).
 
 Spine nets
 ----------
@@ -1623,11 +1625,38 @@ views, in which the partitions now hold their outputs later and take their
 inputs with more slack. Either way the top's share is what its own build
 made of it, since nothing in the top's flow holds it to the budget.
 
-So the budgets are not frozen (pending ``port_budgets``). A third rebudget
-from these figures would chase the top again. What is left to do is to
-time the top against its shares rather than against the partitions' real
-inside delays, for example with partition views whose port arcs are made
-from the budgets, and to keep the partition taps within a stated
-tolerance of the top's mean; the budgets' margins must then cover that
-tolerance and the port registers' spread (26.7 ps on the eighth top).
+A third rebudget from these figures would chase the top again: each
+rebudget rebuilds the partitions, their views change, and the top, built
+on those views, moves with them. So the budgets are frozen as they stand
+('The freeze'), and the 11 groups are the top's misses against its share.
 
+The freeze
+----------
+
+The budgets in force at commit 21919f4, the second rebudget with the shift
+mode's minimums, are frozen. ``constraints/port_budgets.frozen`` holds each
+group's maximum and minimum, copied from the functional constraints at
+that commit, and ``make budget-freeze-check`` fails when a partition's
+functional constraints differ from it in any figure, the scan groups
+among them, or its shift constraints in any non-scan group's minimum. CI
+runs it, and ``make budget-freeze-fault`` shows it failing on a maximum
+moved by 5 ps and on a shift minimum moved by 5 ps.
+
+The commit message of e546caa called the budgets of the first rebudget
+frozen; they were changed twice after it (ff0330e and 21919f4), so that
+freeze did not hold. This one is kept by the check above.
+
+What the freeze leaves open (pending ``port_budgets``):
+
+- ``make budget-check`` fails on the eighth top: 11 of the 22 groups are
+  not covered ('Budgets against the eighth flat timing'). Flat timing on
+  that top passes, so the partitions' inside slack absorbs the top's
+  overrun; sign-off of each level alone does not show it.
+- Nothing in the top's flow holds it to its share yet. The next step is
+  to time the top against its shares rather than against the partitions'
+  real inside delays, for example with partition views whose port arcs
+  are made from the frozen budgets, and to keep the partition taps within
+  a stated tolerance of the top's mean; the margins of the frozen budgets
+  must then cover that tolerance and the port registers' spread (26.7 ps
+  on the eighth top). Until then a top can pass its own sign-off and flat
+  timing while missing its share.

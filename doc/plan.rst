@@ -461,9 +461,13 @@ output group's minimum (earliest at FF less 15 ps) and the maximum of the
 four input groups that the top had overrun (latest at SS plus 20 ps), and
 the shift mode took each group's functional minimum. On the eighth top the
 partitions pass on them, but the top's own figures moved by up to 47 ps and
-11 groups are not covered. The budgets are not frozen (pending
-``port_budgets``): the top is to be timed against its shares, not against
-the partitions' real inside delays, before a last rebudget and the freeze.
+11 groups are not covered. A third rebudget would chase the top again, so
+the budgets of commit 21919f4 are frozen: ``constraints/port_budgets.frozen``
+holds them and ``make budget-freeze-check``, in CI, fails when the
+partitions' constraints differ from it. The 11 groups stay open as the
+top's misses against its share (pending ``port_budgets``); the top is next
+to be timed against its shares, not against the partitions' real inside
+delays.
 
 RTL freeze
 ----------

@@ -12,27 +12,30 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 **Status: not signed off.** Every level has been built from an empty
 build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`).
-The seventh top and both partitions were built again at commit e546caa,
-which gives each group of partition ports its own budget from the sixth
-top's flat timing (`runs/2026-12-24-seventh-top.rst`). The partitions'
-whole runs end SIGNOFF PASS (bank setup +50.7 ps, hold +11.2 ps; sweep
-+74.8 ps, +3.1 ps). The seventh top's final stage reads setup +6.7 ps (SS)
-and hold +6.7 ps (FF) with no DRC marker; its whole run meets setup
-(+8.4 ps) and hold (+5.7 ps), port-register skew (51.3 ps of 58.8 ps),
-clock-pin slew and slew, and DRC finds no marker in a judged rule. The
-top's whole runs end
-SIGNOFF OPEN on the two checks that cannot serve this design as it
-stands (the `tool:` rows in `signoff/pending`): `ir` puts each partition's
-power on one node at its centre, and `lvs` counts only the top cell's own
-taps for its n-wells. `make ir-levels` and `make wells-check` stand in for
-them; the first fails on the same one-node loads, the second passes. Flat
-timing across both levels passes on the seventh top in both modes at SS
-and FF (func SS setup +17.7 ps, func FF hold +5.8 ps). The port budgets
-are applied but not frozen: `make budget-check` finds the output groups'
-minimums short (flat timing had counted them from a reference about 37 ps
-off the constraints', since fixed) and the top over its share on four
-input groups (pending `port_budgets`, `doc/budgets.rst`). The RTL is frozen
-at commit c77ee73. Figures name their run.
+The latest complete top is the eighth, on partitions built with the second
+rebudget of the port budgets (commits ff0330e and 21919f4,
+`runs/2026-12-24-eighth-top.rst`). Both partitions' whole runs end SIGNOFF
+PASS on it (bank setup +62.2 ps, hold +8.0 ps; sweep +78.5 ps, +12.7 ps).
+The eighth top's final stage reads setup +7.3 ps (SS) and hold +9.5 ps
+(FF) with no DRC marker, and flat timing across both levels passes in both
+modes at SS and FF (func SS setup +7.3 ps, func FF hold +8.3 ps). Its whole
+run was cut off in its DRC group when the machine stopped; by then it had
+found one pin over the slew limit (`_20347_/Y`, 0.3338 ns against 0.32 ns,
+pending `rce_top:electrical`), which came out of the final stage's ECO
+reroute. Commit ae745d2 makes that stage extract and check again after each
+ECO round; no top has been built with it yet. The seventh top's whole run
+(`runs/2026-12-24-seventh-top.rst`) is the last with a verdict: SIGNOFF
+OPEN on the two checks that cannot serve this design as it stands (the
+`tool:` rows in `signoff/pending`): `ir` puts each partition's power on one
+node at its centre, and `lvs` counts only the top cell's own taps for its
+n-wells. `make ir-levels` and `make wells-check` stand in for them; the
+first fails on the same one-node loads, the second passes. The port
+budgets are frozen at commit 21919f4 (`constraints/port_budgets.frozen`,
+kept by `make budget-freeze-check` in CI); `make budget-check` finds the
+eighth top over its share on 11 of the 22 groups, since nothing in the
+top's flow holds it to its share yet (pending `port_budgets`,
+`doc/budgets.rst`). The RTL is frozen at commit c77ee73. Figures name their
+run.
 
 ## Targets and results
 
@@ -58,15 +61,16 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | SLVT share | at most 28% at every level | bank 5.5%, sweep 6.6%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-seventh-top.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.68%, sweep 0.30%; top's own cells VDD 2.36%, VSS 11.60% (miss, from the check's one-point partition loads) | whole runs; `make ir-levels` on the seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup +17.7 ps, func FF hold +5.8 ps (SS +1.8 ps), shift SS/FF hold +36.1/+7.7 ps (pass) | `make flat-timing` on the seventh top, `runs/2026-12-24-seventh-top.rst` |
-| Partition setup, both modes, SS, extracted | not negative | bank +88.4 ps, sweep +205.9 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
-| Partition hold, both modes, FF, extracted | not negative | bank +10.0 ps, sweep +12.2 ps | whole runs, `runs/2026-12-23-fourth-top.rst` |
-| Port skew at port registers | 5% of the period or 30 ps | bank 21.9 ps, sweep 27.5 ps | whole runs (`clocks`), `runs/2026-12-24-seventh-top.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (eighth partitions); top's own cells VDD 2.36%, VSS 11.60% (miss, from the check's one-point partition loads) | partitions' whole runs at 21919f4, `runs/2026-12-24-eighth-top.rst`; `make ir-levels` on the seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
+| Flat timing across both levels | met in every instance | func SS setup +7.3 ps, func hold +9.2 ps (SS) and +8.3 ps (FF), shift SS/FF hold +33.5/+12.7 ps (pass) | `make flat-timing` on the eighth top, `runs/2026-12-24-eighth-top.rst` |
+| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 11 of 22 groups not covered by the eighth top (miss) | `make budget-freeze-check`, `make budget-check` on the eighth top, `doc/budgets.rst` |
+| Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +78.5 ps | whole runs at 21919f4, `runs/2026-12-24-eighth-top.rst` |
+| Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.7 ps | whole runs at 21919f4, `runs/2026-12-24-eighth-top.rst` |
+| Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.3 ps | whole runs at 21919f4 (`clocks`), `runs/2026-12-24-eighth-top.rst` |
 | Top setup and hold, extracted | not negative | setup +8.4 ps (SS), hold +5.7 ps (FF; partitions by their views) | seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
 | Top port skew | 5% of the period | 51.3 ps | seventh top's whole run |
 | Top clock-pin slew, TT | at most 60 ps | 27.8 ps | seventh top's whole run |
-| Top slew, SS | at most 0.32 ns | no pin over | seventh top's whole run |
+| Top slew, SS | at most 0.32 ns | no pin over on the seventh top; one on the eighth, `_20347_/Y` 0.3338 ns (miss) | seventh top's whole run; the eighth's, cut off, `runs/2026-12-24-eighth-top.rst` |
 | Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth and the seventh |
 | Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the seventh top's last |
 
@@ -111,7 +115,8 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make budget-check` | the partitions' port budgets (their functional SDCs) against the delays that flat timing used, per group of ports, on the constraints' reference (run `make flat-timing` first) |
 | `make ir-levels` | the static IR drop of each level from its sign-off report, the top's read over its own cells from the run's voltage map, and the top's plus each partition's (stands in for the top's `ir` check) |
 | `make wells-check` | every n-well of the top's GDS holds a tap at some level of the hierarchy (stands in for the top's `lvs` wells item) |
-| `make flat-timing-fault`, `budget-check-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
+| `make budget-freeze-check` | the partitions' constraints against the frozen port budgets (`constraints/port_budgets.frozen`) |
+| `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
 | `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one and failing at the end (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
