@@ -1660,3 +1660,44 @@ What the freeze leaves open (pending ``port_budgets``):
   must then cover that tolerance and the port registers' spread (26.7 ps
   on the eighth top). Until then a top can pass its own sign-off and flat
   timing while missing its share.
+
+Timing the top against its shares
+----------------------------------
+
+The top's stages time each partition by its timing view, whose port arcs
+hold the partition's real inside delays; where a partition leaves slack
+inside, the top can spend it, as the eighth top did on 11 groups. With
+``TOP_VIEW_BASIS=budget`` the top's stages read instead views whose port
+arcs are made from the frozen budgets (``make budget-views``,
+``scripts/budget_views.py``), counted from the partition's clock pin with
+its registers' mean latency L at the view's corner and the period T:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Figure in the budget view
+   * - input, setup (and recovery)
+     - T - L - maximum: the data must reach the pin ``maximum`` after the
+       partition's mean register clock
+   * - input, hold (and removal)
+     - L + minimum
+   * - output, clock to output, slow and typical views
+     - L + T - maximum at the constraints' 5 fF load, with the real arc's
+       change with load about that point
+   * - output, clock to output, fast view
+     - L - minimum, likewise
+
+One arc holds one figure at each corner, so the slow view's outputs carry
+the late figure, which binds setup, and the fast view's the early one,
+which binds hold; hold at the slow corner through a partition output is
+therefore not held to its share in the top's stages. The scan ports keep
+their real arcs (the functional mode holds their paths off with
+``scan_en``, and a chain can run from one partition's ``scan_out`` straight
+into another's ``scan_in``, which budgets for each side alone do not
+describe). Sign-off, flat timing and the top's own hand-off views always
+read the real views. The script stops on an arc that is not to the clock
+(``make budget-views-fault``).
+
+The default stays ``TOP_VIEW_BASIS=real`` until a top built on budget views
+has been judged; its trial is in the run records.

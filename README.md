@@ -115,8 +115,9 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make budget-check` | the partitions' port budgets (their functional SDCs) against the delays that flat timing used, per group of ports, on the constraints' reference (run `make flat-timing` first) |
 | `make ir-levels` | the static IR drop of each level from its sign-off report, the top's read over its own cells from the run's voltage map, and the top's plus each partition's (stands in for the top's `ir` check) |
 | `make wells-check` | every n-well of the top's GDS holds a tap at some level of the hierarchy (stands in for the top's `lvs` wells item) |
+| `make budget-views` | partition views whose port arcs are made from the frozen budgets; `make top-grt TOP_VIEW_BASIS=budget TOP_BUILD=build/rce_top_budget` builds a top that is timed on them (`doc/budgets.rst`, 'Timing the top against its shares') |
 | `make budget-freeze-check` | the partitions' constraints against the frozen port budgets (`constraints/port_budgets.frozen`) |
-| `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
+| `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `budget-views-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
 | `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one and failing at the end (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
