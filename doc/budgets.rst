@@ -1699,5 +1699,15 @@ describe). Sign-off, flat timing and the top's own hand-off views always
 read the real views. The script stops on an arc that is not to the clock
 (``make budget-views-fault``).
 
-The default stays ``TOP_VIEW_BASIS=real`` until a top built on budget views
-has been judged; its trial is in the run records.
+The default stays ``TOP_VIEW_BASIS=real``. The first top on budget views
+(``runs/2026-12-25-ninth-build.rst``), built to global route, misses its
+shares: setup -60.3 ps (TNS -1,226.9 ps), hold -7.6 ps at FF and -22.8 ps
+at SS. Its worst paths show two causes. On the banks' ``evt_credit``
+inputs the top's data path is 97 ps of a 170 ps share, but its launching
+register is clocked 112 ps after the bank registers' modelled mean: the
+tree stage balances the top's port registers to the mean, not the
+registers that face the partitions. On the banks' ``upd_credit`` outputs
+the fast view's early figure made the top's hold repair add six buffers,
+which carry the slow path past its 405 ps share. The next top is to bring
+its partition-facing registers to the partitions' mean in the tree stage,
+as it does its port registers, before the output windows are judged.

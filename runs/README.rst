@@ -391,6 +391,36 @@ counts are empty where the run stopped before routing.
      - 0
      - 24,070
      - ``2026-12-24-eighth-top.rst``
+   * - bank, ninth build on a new machine (f2e0359), final, whole run (PASS)
+     - ``rce_bank``
+     - final, GDS, views, whole run
+     - +62.2
+     - 0
+     - +5.5 (FF, stage; whole run +8.0)
+     - 0
+     - 0
+     - 26,778
+     - ``2026-12-25-ninth-build.rst``
+   * - sweep, ninth build on a new machine (f2e0359), final, whole run (PASS)
+     - ``rce_sweep``
+     - final, GDS, views, whole run
+     - +86.3
+     - 0
+     - +12.0 (FF, stage and whole run)
+     - 0
+     - 0
+     - 24,070
+     - ``2026-12-25-ninth-build.rst``
+   * - top on budget views, trial (c4314ac), to global route
+     - ``rce_top``
+     - global route
+     - -60.3
+     - -1,226.9
+     - -7.6 (FF), -22.8 (SS)
+     - 0
+     -
+     - 22,637 of its own
+     - ``2026-12-25-ninth-build.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

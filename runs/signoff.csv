@@ -22,13 +22,13 @@ rce_sweep,core_area_um2,8903.1
 rce_sweep,die_area_um2,9381.55
 rce_sweep,excepted_endpoints,0
 rce_sweep,exceptions,2
-rce_sweep,hold_slack_ns,0.012666
+rce_sweep,hold_slack_ns,0.011966
 rce_sweep,period_ns,1.176
-rce_sweep,power_mw,17.1014
-rce_sweep,setup_slack_ns,0.078504
+rce_sweep,power_mw,17.1009
+rce_sweep,setup_slack_ns,0.080784
 rce_sweep,synth_cells,20136
 rce_sweep,timed_endpoints,17788
-rce_sweep,wire_length_um,133638
+rce_sweep,wire_length_um,133606
 rce_top,bench_hot_updates_per_cycle,1
 rce_top,bench_random_updates_per_cycle,4
 rce_top,bench_recheck_round_trip_cycles,7
