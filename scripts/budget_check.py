@@ -26,8 +26,14 @@ DELAY = re.compile(
     r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
 
 
-def read_budgets(level, path):
-    budgets = {}
+def group_of(pattern):
+    """A port pattern's group: its name's first word."""
+    return re.sub(r"[\[*].*", "", pattern).split("_")[0]
+
+
+def port_delays(path):
+    """Each port delay of a constraints file, as (line number, direction,
+    -max or -min, figure, port patterns); it stops on one it cannot read."""
     with open(path) as source:
         for number, line in enumerate(source, 1):
             text = line.strip()
@@ -37,12 +43,18 @@ def read_budgets(level, path):
             if not match:
                 sys.exit(f"{path}:{number}: cannot read '{text}'")
             direction, side, value, ports = match.groups()
-            for pattern in ports.strip("{}").split():
-                group = re.sub(r"[\[*].*", "", pattern).split("_")[0]
-                key = (level, group, direction)
-                if side in budgets.setdefault(key, {}) and budgets[key][side] != float(value):
-                    sys.exit(f"{path}:{number}: group {group} {direction} has two -{side} figures")
-                budgets[key][side] = float(value)
+            yield number, direction, side, float(value), ports.strip("{}").split()
+
+
+def read_budgets(level, path):
+    budgets = {}
+    for number, direction, side, value, patterns in port_delays(path):
+        for pattern in patterns:
+            group = group_of(pattern)
+            key = (level, group, direction)
+            if side in budgets.setdefault(key, {}) and budgets[key][side] != value:
+                sys.exit(f"{path}:{number}: group {group} {direction} has two -{side} figures")
+            budgets[key][side] = value
     if not budgets:
         sys.exit(f"{path}: no port delay")
     for key, sides in budgets.items():

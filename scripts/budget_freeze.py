@@ -20,7 +20,7 @@ Usage: budget_freeze.py TABLE BANK_FUNC BANK_SHIFT SWEEP_FUNC SWEEP_SHIFT
 import re
 import sys
 
-from budget_check import read_budgets
+from budget_check import group_of, read_budgets
 
 SHIFT_MIN = re.compile(
     r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-min\s+(-?[0-9.]+)\s+"
@@ -28,10 +28,6 @@ SHIFT_MIN = re.compile(
 SHIFT_OTHER = re.compile(
     r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+\$\w+\s+"
     r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
-
-
-def group_of(pattern):
-    return re.sub(r"[\[*].*", "", pattern).split("_")[0]
 
 
 def read_table(path):

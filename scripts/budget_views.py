@@ -36,9 +36,8 @@ import fnmatch
 import re
 import sys
 
-DELAY = re.compile(
-    r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(-?[0-9.]+)\s+"
-    r"\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+from budget_check import port_delays
+
 PERIOD = re.compile(r"^set\s+clk_period\s+([0-9.]+)\s*$")
 LOAD = re.compile(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$")
 GROUP_OPEN = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s*\(([^)]*)\)\s*\{\s*$")
@@ -52,36 +51,28 @@ NUMBER = re.compile(r"-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?")
 
 
 def read_budgets(path):
-    """Port patterns with direction, max and min (ps), and the period."""
-    budgets = {}
+    """Port patterns with direction, max and min (ps), the period and the
+    output load."""
     period = None
     load = None
     with open(path) as source:
         for number, line in enumerate(source, 1):
             text = line.strip()
-            match = PERIOD.match(text)
-            if match:
-                period = float(match.group(1))
-                continue
-            match = LOAD.match(text)
-            if match:
-                load = float(match.group(1))
-                continue
-            if text.startswith("set_load"):
+            if PERIOD.match(text):
+                period = float(PERIOD.match(text).group(1))
+            elif LOAD.match(text):
+                load = float(LOAD.match(text).group(1))
+            elif text.startswith("set_load"):
                 sys.exit(f"{path}:{number}: cannot read '{text}'")
-            if not re.match(r"set_(input|output)_delay\b", text):
+    budgets = {}
+    for number, direction, side, value, patterns in port_delays(path):
+        for pattern in patterns:
+            if pattern.startswith("scan_"):
                 continue
-            match = DELAY.match(text)
-            if not match:
-                sys.exit(f"{path}:{number}: cannot read '{text}'")
-            direction, side, value, ports = match.groups()
-            for pattern in ports.strip("{}").split():
-                if pattern.startswith("scan_"):
-                    continue
-                entry = budgets.setdefault(pattern, {"direction": direction})
-                if entry["direction"] != direction or side in entry:
-                    sys.exit(f"{path}:{number}: {pattern} has two -{side} figures or directions")
-                entry[side] = float(value)
+            entry = budgets.setdefault(pattern, {"direction": direction})
+            if entry["direction"] != direction or side in entry:
+                sys.exit(f"{path}:{number}: {pattern} has two -{side} figures or directions")
+            entry[side] = value
     if period is None:
         sys.exit(f"{path}: no 'set clk_period'")
     if load is None:
