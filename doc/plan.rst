@@ -465,9 +465,13 @@ partitions pass on them, but the top's own figures moved by up to 47 ps and
 the budgets of commit 21919f4 are frozen: ``constraints/port_budgets.frozen``
 holds them and ``make budget-freeze-check``, in CI, fails when the
 partitions' constraints differ from it. The 11 groups stay open as the
-top's misses against its share (pending ``port_budgets``); the top is next
-to be timed against its shares, not against the partitions' real inside
-delays.
+top's misses against its share (pending ``port_budgets``). The top can be
+timed against its shares on partition views made from the budgets
+(``TOP_VIEW_BASIS=budget``); the first such top, to global route, misses
+them by up to 60.3 ps, on clock skew between its partition-facing
+registers and the partitions and on hold buffers in narrow output windows
+(``doc/budgets.rst``, 'Timing the top against its shares'). Its tree stage
+is next to bring those registers to the partitions' mean.
 
 RTL freeze
 ----------
