@@ -139,9 +139,11 @@ default stays ``TOP_VIEW_BASIS=real``.
 CI
 --
 
-``.ci/run`` in a fresh clone of c4314ac with an empty build folder and an
-empty ``HOME`` passed (exit 0, about 40 minutes), the budget freeze check
-and the budget views' fault among its steps.
+``.ci/run`` in a fresh clone with an empty build folder and an empty
+``HOME`` passed at c4314ac and again at 923b5c8, which made the budget
+scripts share one reader of the constraints (exit 0, about 40 minutes
+each), the budget freeze check and the budget views' fault among its
+steps. The commits after 923b5c8 change only documents and records.
 
 What the ninth build gained and lost
 ------------------------------------
