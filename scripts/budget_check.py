@@ -19,6 +19,7 @@ Usage: budget_check.py BANK_SDC SWEEP_SDC SLOW_BUDGET FAST_BUDGET
 """
 
 import re
+import os
 import sys
 
 DELAY = re.compile(
@@ -65,6 +66,8 @@ def read_budgets(level, path):
 
 def read_figures(path):
     figures = {}
+    if not os.path.isfile(path):
+        sys.exit(f"{path}: no such file (it comes from make flat-timing)")
     with open(path) as source:
         for number, line in enumerate(source, 1):
             if line.startswith("#") or not line.strip():
