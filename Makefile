@@ -75,6 +75,9 @@ ci:
 # sign-off run of each level, then the project's own checks on the routed
 # databases. RECORD=--record adds the runs to runs/signoff.csv. A run that
 # ends OPEN, with every failure on the pending list, lets the next go on.
+# The top's stages up to global route run on 8 threads and its routing on
+# 12 (detailed routing is most of a top's time on a 15-core machine); each
+# count is fixed, since results repeat only at the same count.
 # Every own check runs even when an earlier one fails (the failing ones are
 # listed in signoff/pending), and the target fails if any did.
 RECORD ?=
@@ -82,7 +85,8 @@ SIGNOFF_JOBS ?= 5
 
 signoff:
 	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
-	$(MAKE) top-route top-gds top-views TOP_THREADS=8
+	$(MAKE) top-grt TOP_THREADS=8
+	$(MAKE) top-route top-gds top-views TOP_THREADS=12
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
