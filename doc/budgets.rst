@@ -1711,3 +1711,14 @@ the fast view's early figure made the top's hold repair add six buffers,
 which carry the slow path past its 405 ps share. The next top is to bring
 its partition-facing registers to the partitions' mean in the tree stage,
 as it does its port registers, before the output windows are judged.
+
+A trial in the tenth build (``runs/2026-12-25-tenth-top.rst``, a changed
+copy of the tree stage in a scratch folder) tapped each partition to the
+mean arrival of the top registers that face it, in place of the top's
+mean. It moved the misses from the inputs to the outputs and made them
+larger (setup -87.6 ps, TNS -2,143.2 ps at global route): the registers
+that face one partition spread by up to 142 ps, so those that capture from
+the sweep's ``ep_current`` outputs came about 110 ps before the sweep's
+registers. One tap per partition cannot serve them; the facing registers
+themselves must be balanced, which the present chain search is too slow
+to do for their 56 or so groups. The change was not taken.

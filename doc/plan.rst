@@ -470,8 +470,11 @@ timed against its shares on partition views made from the budgets
 (``TOP_VIEW_BASIS=budget``); the first such top, to global route, misses
 them by up to 60.3 ps, on clock skew between its partition-facing
 registers and the partitions and on hold buffers in narrow output windows
-(``doc/budgets.rst``, 'Timing the top against its shares'). Its tree stage
-is next to bring those registers to the partitions' mean.
+(``doc/budgets.rst``, 'Timing the top against its shares'). Tapping each
+partition to the mean of the registers that face it was tried and made the
+misses larger, since those registers spread by up to 142 ps; the tree stage
+is next to balance the facing registers themselves, with a cheaper search
+than the port registers' one.
 
 RTL freeze
 ----------

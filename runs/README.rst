@@ -421,6 +421,16 @@ counts are empty where the run stopped before routing.
      -
      - 22,637 of its own
      - ``2026-12-25-ninth-build.rst``
+   * - top on budget views, partitions tapped to their facing registers, trial (scratch tree stage), to global route
+     - ``rce_top``
+     - global route
+     - -87.6
+     - -2,143.2
+     - -7.7 (FF), -16.1 (SS)
+     - 0
+     -
+     - 22,314 of its own
+     - ``2026-12-25-tenth-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

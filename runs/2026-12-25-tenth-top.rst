@@ -1,0 +1,105 @@
+The tenth build: a routed top on the ninth build's partitions
+=============================================================
+
+The partitions of the ninth build (``2026-12-25-ninth-build.rst``) stood in
+the build folder, so this build starts at the top: ``make top-grt
+TOP_THREADS=8`` at commit 70f384a, then ``make top-route top-gds top-views
+TOP_THREADS=12`` (the top's stages to global route on 8 threads, routing on
+12, as the sign-off target now runs them). The commits after 70f384a that
+landed while it ran (4f732f1, e5b2172) change no input of the top's stages.
+It is the first top built with the final stage's ECO loop (ae745d2).
+
+Beside it, a trial of the tree stage on budget views, in a scratch folder
+with a changed copy of the tree stage, not in the repository.
+
+Stages to global route
+----------------------
+
+From ``build/rce_top/reports/*_summary.txt`` and the stage logs:
+
+- Placement (ideal clocks): setup +42.9 ps, hold +17.4 ps; 15,620 cells,
+  utilization 75.9%, channels 10.8 to 11.2 um.
+- Tree stage: bank tap ``net2821``, sweep tap ``delaynet_24_clk``; top
+  registers' mean arrival 485.3 ps, bank registers -4.8 to -5.3 ps and
+  sweep registers -3.6 ps from it; port registers of ``clk`` spread 130.2 ps
+  before the chains and 33.0 ps around 505.0 ps after them; 5,372 hold
+  buffers. Setup +4.3 ps, hold +14.4 ps (FF), +27.9 ps (SS); 21,609 cells of
+  the top.
+- Global route: 0 overflow. After the first whole route setup -1.4 ps; after
+  electrical repair and the second whole route (``grt_summary.txt``) setup
+  -62.6 ps, TNS -162.4 ps over 5 endpoints, hold +0.3 ps (FF), +16.5 ps
+  (SS); 21,623 cells. The eighth top read -3.8 ps here.
+
+The worst paths (``reports/grt_timing.rpt``) are the fourth top's family,
+inside ``u_ingress``'s command counter:
+
+.. code-block:: text
+
+   u_ingress.cmd_count[9] -> u_ingress.cmd_count[31]          -62.6
+     clock network delay 433.0 (launch), 374.6 (capture), CRPR +52.4
+     place2092/Y (BUFx5) 55.0, 39.5 fF;  _20431_/Y (OR4x1) 243.6
+     then an OR3 chain of ten stages to the counter's top bits
+
+The 243.6 ps at ``_20431_`` is mostly the wire from ``place2092`` (39.5 fF
+on a fanout of 2). The stage's gate (-100 ps) let the top go on, since the
+final stage repairs setup on the extracted wires.
+
+A trial: partitions tapped to the top registers that face them
+--------------------------------------------------------------
+
+The ninth build's top on budget views lost its shares on the banks'
+``evt_credit`` inputs to skew: the launching top register was clocked
+112 ps after the bank registers' modelled mean. The trial changed the tree
+stage so that each partition gets a tap buffer of its own, and the tap
+search brings the partition's registers (clock pin plus the view's mean
+latency) to the mean arrival of the top registers that launch into its
+inputs or capture from its outputs (found with ``get_fanin`` and
+``get_fanout`` from its pins), in place of the mean of all the top's
+registers. It ran from the ninth build's budget-view placement
+(``build/rce_top_budget/placed.odb``) through the tree stage and global
+route on 4 threads; everything else was the committed flow.
+
+- 235 top registers face each bank and 371 the sweep; at the tap search
+  their mean arrivals were 501.9 to 523.3 ps, against the top's mean of
+  460.7 ps. The taps came to ``clknet_0_clk`` (bank 0),
+  ``delaynet_28_clk`` (banks 1 to 3) and ``delaynet_7_clk`` (sweep), and the
+  partitions' registers ended -16.2 to +10.4 ps from the registers facing
+  them, +31.0 to +69.8 ps from the top's mean. The tap search tried every
+  tap from the earliest on and took about 20 minutes of the stage's hour.
+- Tree stage: setup -96.3 ps, TNS -2,715.1 ps (the ninth's budget-view top:
+  -52.8 ps, -1,026.1 ps); hold +2.3 ps (FF).
+- Global route: setup -87.6 ps, TNS -2,143.2 ps, hold -7.7 ps (FF),
+  -16.1 ps (SS); 22,314 cells (the ninth's: -60.3 ps, -1,226.9 ps).
+
+The misses moved from the inputs to the outputs. The worst, at global
+route:
+
+.. code-block:: text
+
+   u_sweep/ep_current[0] -> ep_current[0]      -87.6   (ep_current[1], [2]: -84.2, -82.4)
+     u_sweep/clk 325.5, arc 1268.6 (L + T - share), AND2 46.8: arrival 1641.0
+     capture register clock 411.9 ps, against the sweep registers at 325.5 + 199.7 = 525.2 ps
+   u_bank2/evt_index[6] -> sweep_evt_index[30]  -69.3   capture register clock 409.6 ps
+   u_bank1/evt_valid -> sweep_evt_valid[1]      -65.9   capture register clock 410.2 ps
+
+So the top registers that face a partition are spread too widely for one
+tap to serve them: at the global route's parasitics some that capture from
+the partitions' outputs are clocked about 110 ps before the partition's
+registers, and in the ninth's top some that launch into their inputs
+about 110 ps after. A scratch session on the two tree-stage databases (the
+stage's clock wire estimate on M5; ``get_fanin`` and ``get_fanout`` from each
+partition's pins) gave the facing registers of each partition on each side
+a spread of 6 to 142 ps (the sweep's capturing side: 468.7 to 610.7 ps in
+the trial, 483.5 to 587.1 ps in this build's top). The earliest of them
+there, 468.7 ps, is 57 ps later than the 411.9 ps that global route gave
+``ep_current[0]``, so the tree stage's estimate and the global route's
+parasitics also differ on the top's tree; by how much for each register
+was not measured.
+
+The change was not taken into the flow. What would hold the shares is to
+balance the facing registers themselves, as the tree stage does for the
+port registers (groups on their leaf buffers, moved by chains to other tree
+nets), with the partitions tapped to their mean afterwards. With about 56
+groups against the port registers' 13, the present search (up to 24
+candidate nets a group, each with a full timing update) would take hours,
+so it needs a cheaper candidate choice first.
