@@ -44,6 +44,37 @@ The 243.6 ps at ``_20431_`` is mostly the wire from ``place2092`` (39.5 fF
 on a fanout of 2). The stage's gate (-100 ps) let the top go on, since the
 final stage repairs setup on the extracted wires.
 
+Routing and the final stage
+---------------------------
+
+``make top-route top-gds top-views TOP_THREADS=12``, from 08:18 to 11:50
+(UTC): each whole detailed route of the top took about an hour on this
+machine, and this build ran three.
+
+- Route stage: the first detailed route ended with 0 violations. On its
+  extracted wires (``eco_before_summary.txt``) setup +22.2 ps, hold
+  -3.6 ps (FF), +16.2 ps (SS). Its ECO resized 3 instances for 13 slew
+  pins and inserted 52 hold buffers for 67 endpoints, then cleared every
+  signal wire and routed again, to 0 violations (203,532 um).
+- Final stage, the first top built with its ECO loop (ae745d2), from
+  ``logs/final.log``:
+
+  .. code-block:: text
+
+     ECO check 0: setup on the routed wires -2.5 ps, 0 pins over the slew limit
+     ECO round 1: wires of 21803 nets cleared, guides kept
+     ECO check 1: setup on the routed wires 15.6 ps, 0 pins over the slew limit
+
+  The round resized two instances (one up, one to another threshold
+  voltage) for the one endpoint under its floor (``u_ingress.cmd_ready``),
+  and the reroute ended with 0 violations (203,589 um). No second round
+  was needed.
+- Final (``final_summary.txt``): setup +15.6 ps (SS), TNS 0, hold +10.1 ps
+  (FF), +15.2 ps (SS); 21,675 cells of the top. The eighth top read
+  +7.3 ps, +9.5 ps (FF) and +19.7 ps (SS) here.
+
+The layout picture is ``rce_top_routed.png`` (``make top-route``).
+
 A trial: partitions tapped to the top registers that face them
 --------------------------------------------------------------
 
