@@ -75,6 +75,94 @@ machine, and this build ran three.
 
 The layout picture is ``rce_top_routed.png`` (``make top-route``).
 
+Whole run
+---------
+
+``signoff run signoff/rce_top.toml --record --out build/signoff/rce_top
+-j 10`` (signoff 1.6d), started at 11:52 beside flat timing. Its group lines
+as they came:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, placement, parasitics, slack, corners,
+         crossings, grid, bench, constrained, clocks, exceptions, sdc, routing,
+         coverage, gatesim, macros, rtl, power, mutants
+   FAIL  electrical   13 of 14 items passed, 150 s
+           fail pending/*: nothing fails under the pending row rce_top:electrical: remove the row
+   OPEN  ir           0 of 2 items passed, 1054 s
+           fail drop/VDD: 38.739 % (at most 2), 271 mV at u_bank0 (87.966, 171.328) [open: tool: ...]
+           fail drop/VSS: 59.483 % (at most 2), 416 mV at u_bank1 (275.13, 171.264) [open: tool: ...]
+
+So the eighth top's slew pin is gone and no pin is over the limit, and the
+``ir`` check, tried again on this signoff version, still puts each
+partition's power on one node at its centre: the ``tool:`` row stands, with
+the eighth's figures.
+
+The project's own checks on the final databases (``make -k floorplan-check
+slvt-check xprop-check wells-check CHECK_STAGE=final`` and ``make -k -j2
+scan-check CHECK_STAGE=final``) all pass: SLVT 5.4% (bank), 6.7% (sweep),
+0.0% (top); 1,891 n-well regions in the top's GDS, each with a tap; scan
+shift through all 24 chains of the top (23,464 flops). ``make ir-levels``
+reads the top's own cells at VDD 2.355% and VSS 11.538% (share at most
+2.0%), from the same one-node partition loads.
+
+Flat timing and the port budgets
+--------------------------------
+
+``make -j2 flat-timing FLAT_THREADS=2`` on the final netlists and SPEFs of
+the tenth top and the ninth build's partitions (``build/flat/summary.txt``):
+
+.. code-block:: text
+
+   mode   corner     setup  setup_tns      hold   hold_tns  crossing_setup  crossing_hold  unannotated  verdict
+   func   slow        25.5        0.0      15.2        0.0            51.3           72.5            0  pass
+   func   fast       275.8        0.0       9.8        0.0           275.8           23.0            0  pass
+   shift  slow      4340.7        0.0      37.3        0.0          4528.8           73.9            0  pass
+   shift  fast      4631.0        0.0      12.0        0.0          4719.1           23.0            0  pass
+
+The eighth top read func SS setup +7.3 ps and FF hold +8.3 ps.
+
+``make budget-check`` fails on 4 of the 22 groups (the eighth top: 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Maximum (ps)
+     - Latest, SS (ps)
+     - Setup margin (ps)
+     - Minimum (ps)
+     - Earliest, FF (ps)
+     - Hold margin (ps)
+   * - ``rce_bank`` clear output
+     - 190
+     - +192.3
+     - -2.3
+     - -30
+     - -32.1
+     - -2.1
+   * - ``rce_sweep`` evt input
+     - 205
+     - +206.9
+     - -1.9
+     - -5
+     - +42.6
+     - +47.6
+   * - ``rce_sweep`` fre input
+     - 125
+     - +149.7
+     - -24.7
+     - -10
+     - +66.0
+     - +76.0
+   * - ``rce_sweep`` reg output
+     - 170
+     - +117.3
+     - +52.7
+     - -60
+     - -62.5
+     - -2.5
+
 A trial: partitions tapped to the top registers that face them
 --------------------------------------------------------------
 

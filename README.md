@@ -12,38 +12,35 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 **Status: not signed off.** Every level has been built from an empty
 build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`).
-The latest complete top is the eighth, on partitions built with the second
-rebudget of the port budgets (commits ff0330e and 21919f4,
-`runs/2026-12-24-eighth-top.rst`). Both partitions' whole runs end SIGNOFF
-PASS on it (bank setup +62.2 ps, hold +8.0 ps; sweep +78.5 ps, +12.7 ps).
-The eighth top's final stage reads setup +7.3 ps (SS) and hold +9.5 ps
-(FF) with no DRC marker, and flat timing across both levels passes in both
-modes at SS and FF (func SS setup +7.3 ps, func FF hold +8.3 ps). Its whole
-run was cut off in its DRC group when the machine stopped; by then it had
-found one pin over the slew limit (`_20347_/Y`, 0.3338 ns against 0.32 ns,
-pending `rce_top:electrical`), which came out of the final stage's ECO
-reroute. Commit ae745d2 makes that stage extract and check again after each
-ECO round; no top has been built with it yet. On a new machine the
-partitions were built again from the committed files
-(`runs/2026-12-25-ninth-build.rst`): the bank to the eighth's figures and
-SIGNOFF PASS, the sweep within a few picoseconds of them and SIGNOFF PASS
-(setup +80.8 ps, hold +12.0 ps); no top was routed there. The seventh
-top's whole run (`runs/2026-12-24-seventh-top.rst`) is the last with a
-verdict: SIGNOFF
-OPEN on the two checks that cannot serve this design as it stands (the
-`tool:` rows in `signoff/pending`): `ir` puts each partition's power on one
-node at its centre, and `lvs` counts only the top cell's own taps for its
-n-wells. `make ir-levels` and `make wells-check` stand in for them; the
-first fails on the same one-node loads, the second passes. The port
+The latest top is the tenth (`runs/2026-12-25-tenth-top.rst`), routed on
+the ninth build's partitions (`runs/2026-12-25-ninth-build.rst`), whose
+whole runs both end SIGNOFF PASS (bank setup +62.2 ps, hold +8.0 ps; sweep
++80.8 ps, +12.0 ps). The tenth top's final stage ran its ECO loop for one
+round (setup -2.5 ps on the routed wires before it) and ends at setup
++15.6 ps (SS) and hold +10.1 ps (FF) with no DRC marker from the router
+and no pin over the slew limit; flat timing across both levels passes in
+both modes at SS and FF (func SS setup +25.5 ps, func FF hold +9.8 ps).
+The tenth top's whole run (signoff 1.6d) passed every group that had ended
+when this was written except two: `electrical`, which fails only because
+nothing now fails under the pending row for the eighth top's slew pin
+(`rce_top:electrical`, to be removed), and `ir` on its `tool:` row; its
+`drc` and `lvs` groups were still running (`runs/2026-12-25-tenth-top.rst`).
+The seventh top's whole run (`runs/2026-12-24-seventh-top.rst`) was
+SIGNOFF OPEN on the two checks that cannot serve this design as it stands
+(the `tool:` rows in `signoff/pending`): `ir` puts each partition's power
+on one node at its centre, and `lvs` counts only the top cell's own taps
+for its n-wells. `make ir-levels` and `make wells-check` stand in for them;
+the first fails on the same one-node loads, the second passes. The port
 budgets are frozen at commit 21919f4 (`constraints/port_budgets.frozen`,
 kept by `make budget-freeze-check` in CI); `make budget-check` finds the
-eighth top over its share on 11 of the 22 groups, since the top is timed
-on the partitions' real views. A first top timed on views made from the
-budgets (`TOP_VIEW_BASIS=budget`), built to global route, misses its shares
-by up to 60.3 ps: its worst paths lose their share to clock skew between
-its partition-facing registers and the partitions, and to hold buffers on
-narrow output windows (pending `port_budgets`, `doc/budgets.rst`). The RTL
-is frozen at commit c77ee73. Figures name their run.
+tenth top over its share on 4 of the 22 groups (the eighth: 11), since the
+top is timed on the partitions' real views. A top timed on views made from
+the budgets (`TOP_VIEW_BASIS=budget`), built to global route, misses its
+shares by up to 60.3 ps, on clock skew between its partition-facing
+registers and the partitions and on hold buffers in narrow output windows;
+tapping each partition to the mean of those registers made it worse
+(pending `port_budgets`, `doc/budgets.rst`). The RTL is frozen at commit
+c77ee73. Figures name their run.
 
 ## Targets and results
 
@@ -70,8 +67,8 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.36%, VSS 11.60% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup +7.3 ps, func hold +9.2 ps (SS) and +8.3 ps (FF), shift SS/FF hold +33.5/+12.7 ps (pass) | `make flat-timing` on the eighth top, `runs/2026-12-24-eighth-top.rst` |
-| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 11 of 22 groups not covered by the eighth top (miss) | `make budget-freeze-check`, `make budget-check` on the eighth top, `doc/budgets.rst` |
+| Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
+| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 4 of 22 groups not covered by the tenth top, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
