@@ -431,6 +431,25 @@ counts are empty where the run stopped before routing.
      -
      - 22,314 of its own
      - ``2026-12-25-tenth-top.rst``
-
+   * - top, tenth build (70f384a), to global route
+     - ``rce_top``
+     - global route
+     - -62.6
+     - -162.4
+     - +0.3 (FF), +16.5 (SS)
+     - 0
+     -
+     - 21,623 of its own
+     - ``2026-12-25-tenth-top.rst``
+   * - top, tenth build, route and final with one ECO round, flat timing
+     - ``rce_top``
+     - final, GDS, views
+     - +15.6 (flat +25.5)
+     - 0
+     - +10.1 (FF; flat +9.8)
+     - 0
+     - 0
+     - 21,675 of its own
+     - ``2026-12-25-tenth-top.rst``
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.
