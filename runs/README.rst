@@ -451,5 +451,6 @@ counts are empty where the run stopped before routing.
      - 0
      - 21,675 of its own
      - ``2026-12-25-tenth-top.rst``
+
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.
