@@ -1630,6 +1630,20 @@ rebudget rebuilds the partitions, their views change, and the top, built
 on those views, moves with them. So the budgets are frozen as they stand
 ('The freeze'), and the 11 groups are the top's misses against its share.
 
+Budgets against the tenth flat timing
+-------------------------------------
+
+The tenth top (``runs/2026-12-25-tenth-top.rst``), built with the same flow
+on the ninth build's partitions, leaves 4 of the 22 groups uncovered in
+``make budget-check``: the bank's ``clear`` output (setup -2.3 ps, hold
+-2.1 ps), the sweep's ``evt`` input (setup -1.9 ps), its ``fre`` input
+(setup -24.7 ps) and its ``reg`` output (hold -2.5 ps). The other seven
+groups that the eighth top missed are covered. Nothing in the flow changed
+between the two tops that bears on the shares; the difference is how the
+tree and repair came out on partitions whose views differ by a few
+picoseconds, which shows how far the top's figures move from build to
+build while nothing holds them to the budget.
+
 The freeze
 ----------
 
