@@ -1638,11 +1638,12 @@ on the ninth build's partitions, leaves 4 of the 22 groups uncovered in
 ``make budget-check``: the bank's ``clear`` output (setup -2.3 ps, hold
 -2.1 ps), the sweep's ``evt`` input (setup -1.9 ps), its ``fre`` input
 (setup -24.7 ps) and its ``reg`` output (hold -2.5 ps). The other seven
-groups that the eighth top missed are covered. Nothing in the flow changed
-between the two tops that bears on the shares; the difference is how the
-tree and repair came out on partitions whose views differ by a few
-picoseconds, which shows how far the top's figures move from build to
-build while nothing holds them to the budget.
+groups that the eighth top missed are covered. Between the two tops the
+flow changed only in the final stage's ECO loop, and the sweep's views
+differ by a few picoseconds; the difference is mostly how the tree and
+repair came out, which shows how far the top's figures move from build to
+build while nothing holds them to the budget. Which part each cause played
+was not measured.
 
 The freeze
 ----------
