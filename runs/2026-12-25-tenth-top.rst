@@ -79,24 +79,44 @@ Whole run
 ---------
 
 ``signoff run signoff/rce_top.toml --record --out build/signoff/rce_top
--j 10`` (signoff 1.6d), started at 11:52 beside flat timing. Its group lines
-as they came:
+-j 10`` (signoff 1.6d), from 11:52 to 12:49 beside flat timing (its drc
+group alone took 55 minutes):
 
 .. code-block:: text
 
    PASS  lock, size, structure, design, equiv, placement, parasitics, slack, corners,
          crossings, grid, bench, constrained, clocks, exceptions, sdc, routing,
-         coverage, gatesim, macros, rtl, power, mutants
+         coverage, gatesim, macros, rtl, power, mutants, drc, levels, goals
    FAIL  electrical   13 of 14 items passed, 150 s
            fail pending/*: nothing fails under the pending row rce_top:electrical: remove the row
    OPEN  ir           0 of 2 items passed, 1054 s
            fail drop/VDD: 38.739 % (at most 2), 271 mV at u_bank0 (87.966, 171.328) [open: tool: ...]
            fail drop/VSS: 59.483 % (at most 2), 416 mV at u_bank1 (275.13, 171.264) [open: tool: ...]
+   OPEN  lvs          6 of 7 items passed, 1411 s
+           fail wells: 1384 n-wells reach no tap (fill every row): ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3308 s
+           note: the deck ran on 156 of the die's 777 windows; --seed draws others
+   SIGNOFF FAIL rce_top (not signed off): 26 passed; failed: electrical; open: ir, lvs;
+     not applicable: frozen, antenna, rebuilt, faults, record
 
-So the eighth top's slew pin is gone and no pin is over the limit, and the
-``ir`` check, tried again on this signoff version, still puts each
-partition's power on one node at its centre: the ``tool:`` row stands, with
-the eighth's figures.
+From its ``report.json``: setup +14.7 ps (func SS), hold +9.8 ps (func FF),
+port skew 34.4 ps, clock-pin slew 28.8 ps (TT); the figures went to
+``runs/signoff.csv`` (``--record``).
+
+The one failure is the pending list's, not the design's: the eighth top's slew pin is gone, no pin is over the limit, and the
+row that listed it must go. The ``ir`` check, tried again on this signoff version, still puts each
+partition's power on one node at its centre, and ``lvs:wells`` still
+counts only the top cell's own taps (1,384 n-wells, as in the eighth's
+run): both ``tool:`` rows stand. The row ``rce_top:electrical`` was then
+removed from ``signoff/pending``, and ``signoff run signoff/rce_top.toml
+--only electrical --out build/signoff/rce_top.electrical`` ran on the same
+build:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 238 s
+   SIGNOFF PARTIAL rce_top (not signed off): 1 passed; not run: lock, design, ...
+
 
 The project's own checks on the final databases (``make -k floorplan-check
 slvt-check xprop-check wells-check CHECK_STAGE=final`` and ``make -k -j2
@@ -104,7 +124,8 @@ scan-check CHECK_STAGE=final``) all pass: SLVT 5.4% (bank), 6.7% (sweep),
 0.0% (top); 1,891 n-well regions in the top's GDS, each with a tap; scan
 shift through all 24 chains of the top (23,464 flops). ``make ir-levels``
 reads the top's own cells at VDD 2.355% and VSS 11.538% (share at most
-2.0%), from the same one-node partition loads.
+2.0%), from the same one-node partition loads, and fails (pending
+``ir_levels``).
 
 Flat timing and the port budgets
 --------------------------------

@@ -20,14 +20,16 @@ round (setup -2.5 ps on the routed wires before it) and ends at setup
 +15.6 ps (SS) and hold +10.1 ps (FF) with no DRC marker from the router
 and no pin over the slew limit; flat timing across both levels passes in
 both modes at SS and FF (func SS setup +25.5 ps, func FF hold +9.8 ps).
-The tenth top's whole run (signoff 1.6d) passed every group that had ended
-when this was written except two: `electrical`, which fails only because
-nothing now fails under the pending row for the eighth top's slew pin
-(`rce_top:electrical`, to be removed), and `ir` on its `tool:` row; its
-`drc` and `lvs` groups were still running (`runs/2026-12-25-tenth-top.rst`).
-The seventh top's whole run (`runs/2026-12-24-seventh-top.rst`) was
-SIGNOFF OPEN on the two checks that cannot serve this design as it stands
-(the `tool:` rows in `signoff/pending`): `ir` puts each partition's power
+The tenth top's whole run (signoff 1.6d) ends SIGNOFF FAIL on one item:
+nothing failed any more under the pending row for the eighth top's slew
+pin, which the check asks to remove; that row is now gone (the electrical group
+alone, run again on the same build: PASS, 13 of 13 items). Every other group passes, drc among them, except `ir`
+and `lvs`, which stay OPEN on their `tool:` rows (setup +14.7 ps, hold
++9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`). No whole run
+has yet been made with the present pending list, so the tenth top has no
+OPEN or PASS verdict.
+The two checks that cannot serve this design as it stands (the `tool:`
+rows in `signoff/pending`, retried on the tenth top) are these: `ir` puts each partition's power
 on one node at its centre, and `lvs` counts only the top cell's own taps
 for its n-wells. `make ir-levels` and `make wells-check` stand in for them;
 the first fails on the same one-node loads, the second passes. The port
@@ -63,21 +65,21 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Bank cells | about 23,000 | 22,866 synthesized, 22,243 placed | `runs/2026-12-22-placement.rst` |
 | Sweep cells | about 19,000 | 20,139 synthesized, 19,676 placed | `runs/2026-12-22-placement.rst` |
 | Top cells of its own | about 12,000 | 15,630 placed | `runs/2026-12-22-placement.rst` |
-| SLVT share | at most 28% at every level | bank 5.5%, sweep 6.6%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-24-seventh-top.rst` |
+| SLVT share | at most 28% at every level | bank 5.4%, sweep 6.7%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-25-tenth-top.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.36%, VSS 11.60% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.355%, VSS 11.538% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
 | Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Port budgets | frozen, and covering flat timing | frozen at 21919f4; 4 of 22 groups not covered by the tenth top, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
-| Top setup and hold, extracted | not negative | setup +8.4 ps (SS), hold +5.7 ps (FF; partitions by their views) | seventh top's whole run, `runs/2026-12-24-seventh-top.rst` |
-| Top port skew | 5% of the period | 51.3 ps | seventh top's whole run |
-| Top clock-pin slew, TT | at most 60 ps | 27.8 ps | seventh top's whole run |
-| Top slew, SS | at most 0.32 ns | no pin over on the seventh top; one on the eighth, `_20347_/Y` 0.3338 ns (miss) | seventh top's whole run; the eighth's, cut off, `runs/2026-12-24-eighth-top.rst` |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth and the seventh |
-| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the seventh top's last |
+| Top setup and hold, extracted | not negative | setup +14.7 ps (SS), hold +9.8 ps (FF; partitions by their views) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
+| Top port skew | 5% of the period | 34.4 ps | tenth top's whole run |
+| Top clock-pin slew, TT | at most 60 ps | 28.8 ps | tenth top's whole run |
+| Top slew, SS | at most 0.32 ns | no pin over on the tenth top (the eighth's one pin, `_20347_/Y` 0.3338 ns, is gone) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth, the seventh and the tenth |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the tenth top's last |
 
 ## Layout of the repository
 
