@@ -243,3 +243,27 @@ nets), with the partitions tapped to their mean afterwards. With about 56
 groups against the port registers' 13, the present search (up to 24
 candidate nets a group, each with a full timing update) would take hours,
 so it needs a cheaper candidate choice first.
+
+CI
+--
+
+``.ci/run`` was not run in this build: the machine was busy with the top,
+and it last passed at 923b5c8. Since then ``scripts/budget_check.py``
+changed (a message for a missing figure file), which ``make
+budget-views-fault budget-check-fault budget-freeze-check
+budget-freeze-fault`` exercised in this build folder (exit 0); the other
+changes are the sign-off target's thread counts, records, documents and
+the pending list.
+
+What the tenth build gained and lost
+------------------------------------
+
+- Gained: a routed top at the current flow, its final stage's ECO loop run
+  for the first time (one round, no slew pin after it), flat timing with
+  more room (func SS setup +25.5 ps), the budget check down from 11 to 4
+  uncovered groups, a whole run in which everything but the stale pending
+  row and the two ``tool:`` rows passes, drc included, and the eighth
+  top's slew miss gone.
+- Lost: nothing that had passed. The tree-stage tap trial failed and was
+  not taken. Each whole reroute of the top costs about an hour on this
+  machine; the ECO round rerouted everything for two resized cells.
