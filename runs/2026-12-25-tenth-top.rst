@@ -117,6 +117,32 @@ build:
    PASS  electrical   13 of 13 items passed, 238 s
    SIGNOFF PARTIAL rce_top (not signed off): 1 passed; not run: lock, design, ...
 
+The whole run was then made again on the same build with the present
+pending list (the next day's session, 13:30 to 14:32 UTC, beside CI),
+``signoff run signoff/rce_top.toml --record --out build/signoff/rce_top
+-j 10`` on signoff 1.6d:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, placement, parasitics,
+         electrical, slack, corners, grid, bench, coverage, gatesim, clocks,
+         exceptions, constrained, sdc, macros, routing, power, rtl, mutants,
+         drc, levels, goals
+   OPEN  ir           0 of 2 items passed, 1216 s
+           fail drop/VDD: 38.739 % (at most 2), 271 mV at u_bank0 (87.966, 171.328) [open: tool: ...]
+           fail drop/VSS: 59.483 % (at most 2), 416 mV at u_bank1 (275.13, 171.264) [open: tool: ...]
+   OPEN  lvs          6 of 7 items passed, 1651 s
+           fail wells: 1384 n-wells reach no tap (fill every row): ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3705 s
+           note: the deck ran on 156 of the die's 777 windows; --seed draws others
+   SIGNOFF OPEN rce_top (not signed off): 27 passed; open: ir, lvs; not applicable:
+     frozen, antenna, rebuilt, faults, record
+
+So the tenth top's verdict is SIGNOFF OPEN: everything that fails stands
+on the two ``tool:`` rows, tried again in this run. ``--record`` wrote the
+same figures to ``runs/signoff.csv`` as the first run (the file did not
+change).
+
 
 The project's own checks on the final databases (``make -k floorplan-check
 slvt-check xprop-check wells-check CHECK_STAGE=final`` and ``make -k -j2
@@ -254,6 +280,14 @@ budget-views-fault budget-check-fault budget-freeze-check
 budget-freeze-fault`` exercised in this build folder (exit 0); the other
 changes are the sign-off target's thread counts, records, documents and
 the pending list.
+
+The next day ``.ci/run`` ran at 563c741 in a fresh clone with an empty
+build folder and an empty HOME (``env -i HOME=... PATH=... bash -c
+.ci/run``, beside the whole run above): exit 0 in 41 min 27 s. A first
+attempt that passed empty ``YOSYS_EXE`` and ``OPENROAD_EXE`` variables
+into that environment stopped in the partitions' synthesis (``synth.sh:
+-V: command not found``); that was the invocation's fault, and the second
+attempt passed only ``HOME`` and ``PATH``.
 
 What the tenth build gained and lost
 ------------------------------------

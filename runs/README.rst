@@ -451,6 +451,16 @@ counts are empty where the run stopped before routing.
      - 0
      - 21,675 of its own
      - ``2026-12-25-tenth-top.rst``
+   * - top, tenth build, whole run with the present pending list (SIGNOFF OPEN: ir, lvs on their tool rows)
+     - ``rce_top``
+     - whole run
+     - +14.7
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 (drc pass)
+     - 21,675 of its own
+     - ``2026-12-25-tenth-top.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -20,14 +20,12 @@ round (setup -2.5 ps on the routed wires before it) and ends at setup
 +15.6 ps (SS) and hold +10.1 ps (FF) with no DRC marker from the router
 and no pin over the slew limit; flat timing across both levels passes in
 both modes at SS and FF (func SS setup +25.5 ps, func FF hold +9.8 ps).
-The tenth top's whole run (signoff 1.6d) ends SIGNOFF FAIL on one item:
-nothing failed any more under the pending row for the eighth top's slew
-pin, which the check asks to remove; that row is now gone (the electrical group
-alone, run again on the same build: PASS, 13 of 13 items). Every other group passes, drc among them, except `ir`
-and `lvs`, which stay OPEN on their `tool:` rows (setup +14.7 ps, hold
-+9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`). No whole run
-has yet been made with the present pending list, so the tenth top has no
-OPEN or PASS verdict.
+The tenth top's whole run with the present pending list (signoff 1.6d)
+ends SIGNOFF OPEN: every group passes, drc among them, except `ir` and
+`lvs`, which stay OPEN on their `tool:` rows (setup +14.7 ps, hold
++9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`). Its first
+whole run had ended SIGNOFF FAIL only on a stale pending row, since
+removed. `.ci/run` passed at 563c741 in a fresh clone (41 minutes).
 The two checks that cannot serve this design as it stands (the `tool:`
 rows in `signoff/pending`, retried on the tenth top) are these: `ir` puts each partition's power
 on one node at its centre, and `lvs` counts only the top cell's own taps
@@ -74,7 +72,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
-| Top setup and hold, extracted | not negative | setup +14.7 ps (SS), hold +9.8 ps (FF; partitions by their views) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
+| Top setup and hold, extracted | not negative | setup +14.7 ps (SS), hold +9.8 ps (FF; partitions by their views) | tenth top's whole runs (the second: SIGNOFF OPEN), `runs/2026-12-25-tenth-top.rst` |
 | Top port skew | 5% of the period | 34.4 ps | tenth top's whole run |
 | Top clock-pin slew, TT | at most 60 ps | 28.8 ps | tenth top's whole run |
 | Top slew, SS | at most 0.32 ns | no pin over on the tenth top (the eighth's one pin, `_20347_/Y` 0.3338 ns, is gone) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
