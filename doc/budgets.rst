@@ -1634,8 +1634,9 @@ Budgets against the tenth flat timing
 -------------------------------------
 
 The tenth top (``runs/2026-12-25-tenth-top.rst``), built with the same flow
-on the ninth build's partitions, leaves 4 of the 22 groups uncovered in
-``make budget-check``: the bank's ``clear`` output (setup -2.3 ps, hold
+on the ninth build's partitions, left 4 of the 22 groups uncovered in
+``make budget-check`` as outputs were first read (5 of 22 read by edge,
+below): the bank's ``clear`` output (setup -2.3 ps, hold
 -2.1 ps), the sweep's ``evt`` input (setup -1.9 ps), its ``fre`` input
 (setup -24.7 ps) and its ``reg`` output (hold -2.5 ps). The other seven
 groups that the eighth top missed are covered. Between the two tops the
@@ -1644,6 +1645,71 @@ differ by a few picoseconds; the difference is mostly how the tree and
 repair came out, which shows how far the top's figures move from build to
 build while nothing holds them to the budget. Which part each cause played
 was not measured.
+
+Output figures read by edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` read an output's figure from the driver's
+rising arrival and the worse edge's slack, so where the falling edge bound
+and arrived at another time than the rising one, the required time that it
+derived belonged to neither edge. It now takes each edge's arrival with
+that edge's slack and keeps the worse. On the same tenth top
+(``make flat-timing`` again, then ``make budget-check``) the output groups
+moved by up to 6.7 ps, and 5 of the 22 groups are not covered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Maximum (ps)
+     - Latest, SS, by edge (before)
+     - Minimum (ps)
+     - Earliest, FF, by edge (before)
+     - Margins (setup, hold)
+   * - ``rce_bank`` clear output
+     - 190
+     - +187.1 (+192.3)
+     - -30
+     - -33.1 (-32.1)
+     - +2.9, -3.1
+   * - ``rce_sweep`` ep output
+     - 195
+     - +170.1 (+176.8)
+     - 0
+     - -3.2 (+0.2)
+     - +24.9, -3.2
+   * - ``rce_sweep`` evt input
+     - 205
+     - +206.9
+     - -5
+     - +42.6
+     - -1.9, +47.6
+   * - ``rce_sweep`` fre input
+     - 125
+     - +149.7
+     - -10
+     - +66.0
+     - -24.7, +76.0
+   * - ``rce_sweep`` reg output
+     - 170
+     - +117.3
+     - -60
+     - -64.0 (-62.5)
+     - +52.7, -4.0
+
+The bank's ``ans`` output read +178.5 ps (+173.2 before) and its ``evt``
+output +138.2 (+142.4); inputs are read as before. The frozen budgets were
+set from the sixth top's figures read the old way, so their outputs'
+margins carried the same error, by an amount that was not measured on
+that top.
+
+The ``fre`` input's miss is one path: ``u_free.fre_credit``, an
+``SDFHx1`` (the only scan flip-flop the top may use), is clocked at
+471.1 ps at SS, 11 ps after the sweep registers' mean, and its ``QN``
+drives both the inverter to ``u_sweep/fre_credit`` and a ``BUFx6f`` about
+38 um away (7.9 fF), so its clock to output takes 104.3 ps at a 110 ps
+slew. The top's stages time it on the sweep's real view, where it has
+778 ps of slack, so no repair touches it.
 
 The freeze
 ----------
@@ -1693,10 +1759,10 @@ its registers' mean latency L at the view's corner and the period T:
    * - Arc
      - Figure in the budget view
    * - input, setup (and recovery)
-     - T - L - maximum: the data must reach the pin ``maximum`` after the
-       partition's mean register clock
+     - T - L - maximum - Us: the data must reach the pin ``maximum`` after
+       the partition's mean register clock
    * - input, hold (and removal)
-     - L + minimum
+     - L + minimum - Uh
    * - output, clock to output, slow and typical views
      - L + T - maximum at the constraints' 5 fF load, with the real arc's
        change with load about that point
@@ -1713,6 +1779,48 @@ into another's ``scan_in``, which budgets for each side alone do not
 describe). Sign-off, flat timing and the top's own hand-off views always
 read the real views. The script stops on an arc that is not to the clock
 (``make budget-views-fault``).
+
+Us and Uh are the clock's setup and hold uncertainty (35 and 8 ps). The
+top's constraints charge their own uncertainty on the check at a view's
+input pin, and the partition charges its own on the inside of the same
+crossing, while the budget's input figure counts the data's arrival alone.
+Until this change the views left Us and Uh out, so they held every
+budgeted input 35 ps (setup) and 8 ps (hold) tighter than its budget; both
+trials below ran on those views. An output's arc keeps its figure: the
+budget's output figure counts from the top's required time, uncertainty
+included, as the top's check on the view does.
+
+Read against flat timing on the tenth top (a scratch session on its final
+database with views made the new way, named apart from the real ones),
+the views still differ from ``make budget-check`` in three ways that they
+cannot carry:
+
+- L is one figure a corner, midway between early and late, while flat
+  timing counts a setup budget from the registers' mean late arrival and
+  a hold budget from their mean early one. The sweep's ``fre_credit``
+  input read -50.1 ps on the slow view against the budget check's
+  -24.7 ps: its registers' mean late arrival came 18.3 ps after the clock
+  pin's late arrival plus L, and the pin's early arrival with the
+  reconvergence credit, from which the view's check counts, 7.1 ps before
+  its late one.
+- An output's arc gives both edges the one figure. On ``u_bank2/clear_done``
+  the view's rising edge binds at the top's capture register, whose setup
+  is 29.4 ps for a rising input against 17.7 ps for a falling one, while
+  the partition's real falling edge is the later: -30.6 ps on the view
+  against -2.3 ps (+2.9 ps read by edge, below).
+- The view charges the top for load beyond the constraints' 5 fF, through
+  the real arc's change with load, while the budget check counts from the
+  driver's output pin inside, so that the driver's delay into the top's
+  load falls in the partition's part. ``u_bank3/upd_credit[0]`` drives
+  22.8 fF, which adds 95.5 ps to its slow view's arc; its path to
+  ``g_bank[3].u_link.credit[2]`` read -39.1 ps on the view, where the
+  budget check covers the group by 31.2 ps.
+
+So a top timed on these views is held tighter than the budget check on
+inputs and on loaded or edge-sensitive outputs. Which reading is the
+contract for a loaded output was not settled: the partition's own run sees
+5 fF there, so the budget check's reading leaves the extra load's delay
+to the partition's inside slack.
 
 The default stays ``TOP_VIEW_BASIS=real``. The first top on budget views
 (``runs/2026-12-25-ninth-build.rst``), built to global route, misses its

@@ -210,6 +210,29 @@ The eighth top read func SS setup +7.3 ps and FF hold +8.3 ps.
      - -62.5
      - -2.5
 
+The next day ``scripts/flat_timing.tcl`` was changed to read each output's
+figure by edge (each edge's arrival with that edge's slack; it had taken
+the rising arrival with the worse edge's slack), after a scratch session
+on the same databases showed the two readings apart by up to 6.7 ps.
+``make -k -j2 flat-timing FLAT_THREADS=4`` and ``make budget-check`` ran
+again on the same build: the slack figures are unchanged, and 5 of the
+22 groups are not covered: bank ``clear`` output hold -3.1 ps (its setup
+now +2.9 ps), sweep ``ep`` output hold -3.2 ps, ``evt`` input setup
+-1.9 ps, ``fre`` input setup -24.7 ps and ``reg`` output hold -4.0 ps
+(``doc/budgets.rst``, 'Output figures read by edge').
+
+The same session read the budget views against flat timing on this top
+(a scratch OpenROAD session on the final database, with the budget views
+loaded as two more scenes under their own library names). The views had
+charged the top's clock uncertainty at every budgeted input pin, so they
+held inputs 35 ps (setup) and 8 ps (hold) tighter than the budgets;
+``scripts/budget_views.py`` now leaves it out. With that change the
+sweep's ``fre_credit`` read -50.1 ps on the slow view against -24.7 ps in
+the budget check: the view counts from the clock pin's early arrival plus
+one midway latency, 25.4 ps before the registers' mean late arrival that
+flat timing counts from. Outputs differ by edge and by load
+(``doc/budgets.rst``, 'Timing the top against its shares').
+
 A trial: partitions tapped to the top registers that face them
 --------------------------------------------------------------
 

@@ -7,18 +7,44 @@ period than its share while flat timing still passes. In this view each
 budgeted port's arcs to the clock pin say instead what the partition's
 constraints promised it, counted from the clock pin:
 
-- an input's setup (and recovery) constraint is T - L - max, so that the
-  data must reach the pin max after the partition's mean register clock;
-- its hold (and removal) constraint is L + min;
+- an input's setup (and recovery) constraint is T - L - max - Us, so that
+  the data must reach the pin max after the partition's mean register
+  clock;
+- its hold (and removal) constraint is L + min - Uh;
 - an output's clock-to-output delay is L + T - max in a slow or typical
   view and L - min in a fast one, since one arc holds one figure at each
   corner and the slow corner binds setup, the fast one hold.
 
 T is the partition's clock period, L its registers' mean clock latency at
 the view's corner (the .latency file beside the view) and max and min the
-group's -max and -min from the partition's functional constraints. Both
-rise and fall tables take the figure; the transition tables, the pins'
-capacitances and the clock pin's own groups stay as they were.
+group's -max and -min from the partition's functional constraints. Us and
+Uh are the clock's setup and hold uncertainty in those constraints. The
+top's constraints charge their own uncertainty (35 and 8 ps, as in the
+partitions' constraints) on the check at the view's input pin, while the
+partition already charges its own on the inside of the crossing, and the
+input figures of the port budgets (scripts/budget_check.py) count the
+data's arrival alone; without
+Us and Uh the view held each input 35 ps (setup) and 8 ps (hold) tighter
+than its budget. An output's figure stays as it was, since the budgets'
+output figures count from the top's required time, uncertainty included,
+as the top's check on the view does. Both rise and fall tables take the
+figure; the transition tables, the pins' capacitances and the clock pin's
+own groups stay as they were.
+
+L is one figure a corner, taken midway between the registers' early and
+late clock arrival. Flat timing counts a setup budget from the registers'
+mean late arrival and a hold budget from their mean early one, and the
+top's checks on the view count from the clock pin's early or late arrival,
+less reconvergence credit. Read on the tenth top (a scratch session on its
+final database, against flat timing's register means): at the slow corner
+the sweep's registers' mean late arrival came 18.3 ps after its clock
+pin's late arrival plus L, and the pin's early arrival with the credit was
+7.1 ps before its late one, so the view held the sweep's inputs' setup
+25.4 ps tighter than flat timing's reading of the same budget, and its
+outputs' setup about 18 ps looser. At the fast corner the banks' mean
+early arrival came 12.1 ps before their pins' early arrival plus L, which
+makes the view's outputs' hold about 12 ps looser and its inputs' hold at
+least that much tighter.
 
 The scan ports keep their real arcs: the functional mode, which the top's
 stages time, holds their paths off with scan_en, and a chain may run from
@@ -39,6 +65,7 @@ import sys
 from budget_check import port_delays
 
 PERIOD = re.compile(r"^set\s+clk_period\s+([0-9.]+)\s*$")
+UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+\[get_clocks\s+\{?clk\}?\]\s*$")
 LOAD = re.compile(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$")
 GROUP_OPEN = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s*\(([^)]*)\)\s*\{\s*$")
 ATTRIBUTE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s*:\s*\"?([^\";]*)\"?\s*;\s*$")
@@ -51,10 +78,11 @@ NUMBER = re.compile(r"-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?")
 
 
 def read_budgets(path):
-    """Port patterns with direction, max and min (ps), the period and the
-    output load."""
+    """Port patterns with direction, max and min (ps), the period, the
+    output load and the clock's setup and hold uncertainty."""
     period = None
     load = None
+    uncertainty = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             text = line.strip()
@@ -62,7 +90,12 @@ def read_budgets(path):
                 period = float(PERIOD.match(text).group(1))
             elif LOAD.match(text):
                 load = float(LOAD.match(text).group(1))
-            elif text.startswith("set_load"):
+            elif UNCERTAINTY.match(text):
+                side, value = UNCERTAINTY.match(text).groups()
+                if side in uncertainty:
+                    sys.exit(f"{path}:{number}: a second -{side} uncertainty of clk")
+                uncertainty[side] = float(value)
+            elif text.startswith("set_load") or text.startswith("set_clock_uncertainty"):
                 sys.exit(f"{path}:{number}: cannot read '{text}'")
     budgets = {}
     for number, direction, side, value, patterns in port_delays(path):
@@ -77,12 +110,15 @@ def read_budgets(path):
         sys.exit(f"{path}: no 'set clk_period'")
     if load is None:
         sys.exit(f"{path}: no 'set_load ... [all_outputs]'")
+    for side in ("setup", "hold"):
+        if side not in uncertainty:
+            sys.exit(f"{path}: no 'set_clock_uncertainty -{side} ... [get_clocks clk]'")
     for pattern, entry in budgets.items():
         if "max" not in entry or "min" not in entry:
             sys.exit(f"{path}: {pattern} lacks a -max or -min figure")
     if not budgets:
         sys.exit(f"{path}: no port delay")
-    return period, load, budgets
+    return period, load, uncertainty, budgets
 
 
 def read_latency(path):
@@ -105,12 +141,12 @@ def budget_for(pin, budgets):
     return found[0] if found else None
 
 
-def figure(entry, timing_type, corner, period, latency):
+def figure(entry, timing_type, corner, period, latency, uncertainty):
     if entry["direction"] == "input":
         if timing_type in ("setup_rising", "recovery_rising"):
-            return period - latency - entry["max"]
+            return period - latency - entry["max"] - uncertainty["setup"]
         if timing_type in ("hold_rising", "removal_rising"):
-            return latency + entry["min"]
+            return latency + entry["min"] - uncertainty["hold"]
     elif timing_type == "rising_edge":
         if corner == "fast":
             return latency - entry["min"]
@@ -124,7 +160,7 @@ def main():
     lib_path, latency_path, sdc_path, corner, out_path = sys.argv[1:]
     if corner not in ("slow", "fast", "typical"):
         sys.exit(f"corner {corner}: slow, fast or typical")
-    period, load, budgets = read_budgets(sdc_path)
+    period, load, uncertainty, budgets = read_budgets(sdc_path)
     latency = read_latency(latency_path)
     with open(lib_path) as source:
         lines = source.read().split("\n")
@@ -152,7 +188,7 @@ def main():
             if "variable_2" in body or not axis or "total_output_net_capacitance" not in body:
                 continue
             templates[name] = numbers_in(axis.group(1))
-    context = {"path": lib_path, "templates": templates, "load": load}
+    context = {"path": lib_path, "templates": templates, "load": load, "uncertainty": uncertainty}
 
     out = []
     stack = []          # (group name, argument) of the open groups
@@ -202,7 +238,8 @@ def main():
     with open(out_path, "w") as target:
         target.write("\n".join(out))
     print(f"{out_path}: {sum(done.values())} arcs on {len(done)} pins from the budgets "
-          f"(T {period:g} ps, L {latency:g} ps, {corner}); left alone: "
+          f"(T {period:g} ps, L {latency:g} ps, Us {uncertainty['setup']:g} ps, "
+          f"Uh {uncertainty['hold']:g} ps, {corner}); left alone: "
           f"{', '.join(sorted(untouched)) or 'none'}; budgeted pins without an arc: "
           f"{len(idle)} ({', '.join(sorted({pin.split('[')[0] for pin in idle})) or 'none'})")
 
@@ -223,7 +260,7 @@ def rewrite(timing, pin, budgets, corner, period, latency, unit_ps, context, don
     if attributes.get("related_pin") != "clk":
         sys.exit(f"{lib_path}: pin {pin} has a {timing_type} arc to "
                  f"{attributes.get('related_pin')}, not to clk")
-    value = figure(entry, timing_type, corner, period, latency)
+    value = figure(entry, timing_type, corner, period, latency, context["uncertainty"])
     if value is None or timing_type not in TABLES:
         sys.exit(f"{lib_path}: pin {pin} ({entry['direction']}) has a {timing_type} arc "
                  "that its budget does not give")

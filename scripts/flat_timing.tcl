@@ -231,16 +231,30 @@ if {$mode eq "func"} {
           }
         }
       } else {
+        # Each edge's required time comes from that edge's arrival and
+        # slack, and the port takes the worse. The rising arrival with the
+        # worse edge's slack, as this read before, gave u_bank2/clear_done
+        # 192.3 ps used at SS on the tenth top, where its edges give 187.1,
+        # and u_sweep/ep_current[0] +0.2 ps at FF, where they give -3.2
+        # (a scratch session on the same databases).
         foreach pin [inside_pins $instance $port output] {
-          set arrival [get_property $pin arrival_max_rise]
-          set slack [get_property $pin slack_max]
-          if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
-            set late [expr {$period + $mean_late - ($arrival + $slack)}]
-          }
-          set arrival [get_property $pin arrival_min_rise]
-          set slack [get_property $pin slack_min]
-          if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
-            set early [expr {$mean_early - ($arrival - $slack)}]
+          foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            set slack [get_property $pin slack_max_$edge]
+            if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+              set value [expr {$period + $mean_late - ($arrival + $slack)}]
+              if {$late eq "" || $value > $late} {
+                set late $value
+              }
+            }
+            set arrival [get_property $pin arrival_min_$edge]
+            set slack [get_property $pin slack_min_$edge]
+            if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+              set value [expr {$mean_early - ($arrival - $slack)}]
+              if {$early eq "" || $value < $early} {
+                set early $value
+              }
+            }
           }
         }
       }

@@ -33,13 +33,16 @@ for its n-wells. `make ir-levels` and `make wells-check` stand in for them;
 the first fails on the same one-node loads, the second passes. The port
 budgets are frozen at commit 21919f4 (`constraints/port_budgets.frozen`,
 kept by `make budget-freeze-check` in CI); `make budget-check` finds the
-tenth top over its share on 4 of the 22 groups (the eighth: 11), since the
-top is timed on the partitions' real views. A top timed on views made from
-the budgets (`TOP_VIEW_BASIS=budget`), built to global route, misses its
-shares by up to 60.3 ps, on clock skew between its partition-facing
-registers and the partitions and on hold buffers in narrow output windows;
-tapping each partition to the mean of those registers made it worse
-(pending `port_budgets`, `doc/budgets.rst`). The RTL is frozen at commit
+tenth top over its share on 5 of the 22 groups, with outputs read by edge
+(4 as first read; the eighth: 11), since the top is timed on the
+partitions' real views. A top timed on views made from the budgets
+(`TOP_VIEW_BASIS=budget`), built to global route, missed its shares by up
+to 60.3 ps, on clock skew between its partition-facing registers and the
+partitions and on hold buffers in narrow output windows; tapping each
+partition to the mean of those registers made it worse. Those views held
+inputs 35 ps tighter than their budgets, which is mended, and still read
+the partitions' latency as one midway figure (pending `port_budgets`,
+`doc/budgets.rst`). The RTL is frozen at commit
 c77ee73. Figures name their run.
 
 ## Targets and results
@@ -68,7 +71,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.355%, VSS 11.538% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
 | Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
-| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 4 of 22 groups not covered by the tenth top, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
+| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 5 of 22 groups not covered by the tenth top with outputs read by edge, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
