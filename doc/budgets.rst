@@ -1751,7 +1751,10 @@ inside, the top can spend it, as the eighth top did on 11 groups. With
 ``TOP_VIEW_BASIS=budget`` the top's stages read instead views whose port
 arcs are made from the frozen budgets (``make budget-views``,
 ``scripts/budget_views.py``), counted from the partition's clock pin with
-its registers' mean latency L at the view's corner and the period T:
+the period T, its registers' mean late and early clock latency Ll and Le
+at the view's corner, the clock's setup and hold uncertainty Us and Uh
+(35 and 8 ps) and the late and early derate of every cell, Dl and De (1.05
+and 0.95):
 
 .. list-table::
    :header-rows: 1
@@ -1759,15 +1762,15 @@ its registers' mean latency L at the view's corner and the period T:
    * - Arc
      - Figure in the budget view
    * - input, setup (and recovery)
-     - T - L - maximum - Us: the data must reach the pin ``maximum`` after
-       the partition's mean register clock
+     - T - Ll - maximum - Us: the data must reach the pin ``maximum`` after
+       the partition's registers' mean late clock
    * - input, hold (and removal)
-     - L + minimum - Uh
+     - Le + minimum - Uh
    * - output, clock to output, slow and typical views
-     - L + T - maximum at the constraints' 5 fF load, with the real arc's
-       change with load about that point
+     - (Ll + T - maximum) / Dl at the constraints' 5 fF load, with the real
+       arc's change with load about that point
    * - output, clock to output, fast view
-     - L - minimum, likewise
+     - (Le - minimum) / De, likewise
 
 One arc holds one figure at each corner, so the slow view's outputs carry
 the late figure, which binds setup, and the fast view's the early one,
@@ -1778,53 +1781,124 @@ their real arcs (the functional mode holds their paths off with
 into another's ``scan_in``, which budgets for each side alone do not
 describe). Sign-off, flat timing and the top's own hand-off views always
 read the real views. The script stops on an arc that is not to the clock
-(``make budget-views-fault``).
+(``make budget-views-fault``), and on constraints without the uncertainty
+or the derate, or a latency file that it cannot read (each seen by hand on
+a changed copy).
 
-Us and Uh are the clock's setup and hold uncertainty (35 and 8 ps). The
-top's constraints charge their own uncertainty on the check at a view's
-input pin, and the partition charges its own on the inside of the same
-crossing, while the budget's input figure counts the data's arrival alone.
-Until this change the views left Us and Uh out, so they held every
-budgeted input 35 ps (setup) and 8 ps (hold) tighter than its budget; both
-trials below ran on those views. An output's arc keeps its figure: the
-budget's output figure counts from the top's required time, uncertainty
-included, as the top's check on the view does.
+The budget views read against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read against flat timing on the tenth top (a scratch session on its final
-database with views made the new way, named apart from the real ones),
-the views still differ from ``make budget-check`` in three ways that they
-cannot carry:
+The views were read against ``make budget-check`` on the tenth top: a
+scratch OpenROAD session on its final database and SPEF, with the real
+views as the ``slow`` and ``fast`` scenes and budget views, under library
+names of their own, as two more scenes (``define_scene``, then
+``read_liberty -corner``), each budgeted port's worst slack taken per
+group. Three faults of the views came out, each now mended in the script:
 
-- L is one figure a corner, midway between early and late, while flat
-  timing counts a setup budget from the registers' mean late arrival and
-  a hold budget from their mean early one. The sweep's ``fre_credit``
-  input read -50.1 ps on the slow view against the budget check's
-  -24.7 ps: its registers' mean late arrival came 18.3 ps after the clock
-  pin's late arrival plus L, and the pin's early arrival with the
-  reconvergence credit, from which the view's check counts, 7.1 ps before
-  its late one.
-- An output's arc gives both edges the one figure. On ``u_bank2/clear_done``
-  the view's rising edge binds at the top's capture register, whose setup
-  is 29.4 ps for a rising input against 17.7 ps for a falling one, while
-  the partition's real falling edge is the later: -30.6 ps on the view
-  against -2.3 ps (+2.9 ps read by edge, below).
+- The top's constraints charge their own uncertainty on the check at a
+  view's input pin, while the partition charges its own inside the same
+  crossing and the budget's input figure counts the data's arrival alone:
+  the views held every input 35 ps (setup) and 8 ps (hold) tighter than its
+  budget. Outputs keep the uncertainty, since the budget's output figure
+  counts from the top's required time, uncertainty included.
+- The top derates every cell delay, the view's arcs among them, but not a
+  check's setup or hold figure: the slow views' outputs came about 60 ps
+  late (5% of some 1,240 ps; ``u_bank2/clear_done``'s arc read 1,299.5 ps
+  for 1,243 ps) and the fast views' about 9 ps early.
+- The ``.latency`` files hold one midway figure a corner, while flat timing
+  counts a setup budget from the registers' mean late arrival and a hold
+  budget from their mean early one. The partitions alone, timed on their
+  final SPEFs with the view sessions' constraints (a scratch sta session),
+  put the mean late and early latency at 216.5 and 182.8 ps (sweep, SS),
+  135.9 and 115.8 ps (sweep, FF), 257.2 and 217.5 ps (bank, SS) and 161.7
+  and 138.2 ps (bank, FF), against the midway 199.7, 125.9, 237.4 and
+  150.0 ps. Added to the clock pins' arrivals in the top, the late and
+  early figures come within 1.5 ps of flat timing's register means (sweep
+  SS late: 241.9 + 216.5 = 458.4 against 459.9; bank FF early: 107.6 +
+  138.2 = 245.8 against 245.5). The script now reads ``clk late`` and
+  ``clk early`` lines where a latency file has them; the view sessions
+  (``flow/views/liberty.tcl``) do not write them yet, since that changes
+  the top's tree-stage inputs and so waits for the next top. This reading
+  used files with the figures above.
+
+With all three mended, the views and the budget check agree on most
+groups within about 15 ps (margins in ps, setup / hold; the view's is the
+worst port's slack in its scene):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - View
+     - Budget check
+   * - ``rce_bank`` ans output
+     - +17.1 / +11.2
+     - +11.5 / +14.5
+   * - ``rce_bank`` clear output
+     - +10.5 / -5.0
+     - +2.9 / -3.1
+   * - ``rce_bank`` evt output
+     - +32.4 / +8.6
+     - +21.8 / +10.0
+   * - ``rce_bank`` reg output
+     - +41.3 / +3.4
+     - +54.7 / +8.1
+   * - ``rce_bank`` upd output
+     - -5.8 / -14.7
+     - +31.2 / +11.5
+   * - ``rce_bank`` rst input
+     - -1.1 / +53.6
+     - +11.4 / +60.9
+   * - ``rce_bank`` evt input
+     - +15.2 / +47.7
+     - +27.7 / +54.9
+   * - ``rce_sweep`` ep output
+     - +9.3 / -2.0
+     - +24.9 / -3.2
+   * - ``rce_sweep`` rck output
+     - +11.8 / +11.8
+     - +41.6 / +10.3
+   * - ``rce_sweep`` reg output
+     - +65.8 / -7.9
+     - +52.7 / -4.0
+   * - ``rce_sweep`` evt input
+     - -18.3 / +42.5
+     - -1.9 / +47.6
+   * - ``rce_sweep`` fre input
+     - -33.3 / +71.4
+     - -24.7 / +76.0
+
+The differences that stay are of the method, not of the script:
+
+- Inputs read 8.6 to 16.6 ps tighter on the views. The view's setup check
+  counts from the clock pin's early arrival plus the reconvergence credit
+  of the launching register's clock path, which on ``fre_credit`` was
+  7.1 ps before the pin's late arrival (with 1.5 ps from the latency:
+  8.6 ps); registers whose clock paths part from the pin's earlier get less
+  credit. The budget check counts from the late arrival alone.
+- An output's arc gives both edges one figure, and the top's capture
+  register's setup differs by edge (29.4 ps rising, 17.7 ps falling at
+  ``clear_done_q[2]``).
 - The view charges the top for load beyond the constraints' 5 fF, through
   the real arc's change with load, while the budget check counts from the
   driver's output pin inside, so that the driver's delay into the top's
   load falls in the partition's part. ``u_bank3/upd_credit[0]`` drives
-  22.8 fF, which adds 95.5 ps to its slow view's arc; its path to
-  ``g_bank[3].u_link.credit[2]`` read -39.1 ps on the view, where the
-  budget check covers the group by 31.2 ps.
+  22.8 fF, which adds about 95 ps to its slow view's arc; the group reads
+  -5.8 ps on the view against +31.2 ps. Which reading is the contract for a
+  loaded output was not settled: the partition's own run sees 5 fF there,
+  so the budget check's reading leaves the extra load's delay to the
+  partition's inside slack.
 
-So a top timed on these views is held tighter than the budget check on
-inputs and on loaded or edge-sensitive outputs. Which reading is the
-contract for a loaded output was not settled: the partition's own run sees
-5 fF there, so the budget check's reading leaves the extra load's delay
-to the partition's inside slack.
+So a top timed on the mended views would be held to the budget check's
+five uncovered groups and, beyond them, to the bank's ``rst`` input and
+``upd`` outputs.
 
-The default stays ``TOP_VIEW_BASIS=real``. The first top on budget views
-(``runs/2026-12-25-ninth-build.rst``), built to global route, misses its
-shares: setup -60.3 ps (TNS -1,226.9 ps), hold -7.6 ps at FF and -22.8 ps
+The default stays ``TOP_VIEW_BASIS=real``. Both trials below ran on the
+views before these mends, which held the inputs 35 ps (setup) and 8 ps
+(hold) too tight, the slow outputs about 60 ps too late and the fast ones
+about 9 ps too early, so their misses overstate the top's. The first top
+on budget views (``runs/2026-12-25-ninth-build.rst``), built to global
+route, misses its shares: setup -60.3 ps (TNS -1,226.9 ps), hold -7.6 ps at FF and -22.8 ps
 at SS. Its worst paths show two causes. On the banks' ``evt_credit``
 inputs the top's data path is 97 ps of a 170 ps share, but its launching
 register is clocked 112 ps after the bank registers' modelled mean: the

@@ -223,75 +223,26 @@ now +2.9 ps), sweep ``ep`` output hold -3.2 ps, ``evt`` input setup
 
 The same session read the budget views against flat timing on this top
 (a scratch OpenROAD session on the final database, with the budget views
-loaded as two more scenes under their own library names). The views had
-charged the top's clock uncertainty at every budgeted input pin, so they
-held inputs 35 ps (setup) and 8 ps (hold) tighter than the budgets;
-``scripts/budget_views.py`` now leaves it out. With that change the
-sweep's ``fre_credit`` read -50.1 ps on the slow view against -24.7 ps in
-the budget check: the view counts from the clock pin's early arrival plus
-one midway latency, 25.4 ps before the registers' mean late arrival that
-flat timing counts from. Outputs differ by edge and by load
-(``doc/budgets.rst``, 'Timing the top against its shares').
+loaded as two more scenes under their own library names, each budgeted
+port's worst slack taken per group). It found three faults of the views,
+each now mended in ``scripts/budget_views.py``: the top's clock
+uncertainty charged at every input pin (35 ps setup, 8 ps hold too tight),
+the top's 5% derate applied to the output arcs (slow outputs about 60 ps
+late: ``u_bank2/clear_done``'s arc read 1,299.5 ps for 1,243 ps), and one
+midway latency where flat timing counts from the registers' mean late and
+early arrival (the sweep alone: 216.5 ps late, 182.8 ps early at SS,
+against 199.7 ps). With all three mended, and latency files written by
+hand from the partitions alone (the view sessions do not write late and
+early figures yet), the views agree with ``make budget-check`` on most
+groups within about 15 ps; ``fre_credit`` reads -33.3 ps on the view
+against -24.7 ps (``doc/budgets.rst``, 'The budget views read against
+flat timing'). Both budget-view trials ran on the faulty views, so their
+misses overstate the top's.
 
-A trial: partitions tapped to the top registers that face them
---------------------------------------------------------------
-
-The ninth build's top on budget views lost its shares on the banks'
-``evt_credit`` inputs to skew: the launching top register was clocked
-112 ps after the bank registers' modelled mean. The trial changed the tree
-stage so that each partition gets a tap buffer of its own, and the tap
-search brings the partition's registers (clock pin plus the view's mean
-latency) to the mean arrival of the top registers that launch into its
-inputs or capture from its outputs (found with ``get_fanin`` and
-``get_fanout`` from its pins), in place of the mean of all the top's
-registers. It ran from the ninth build's budget-view placement
-(``build/rce_top_budget/placed.odb``) through the tree stage and global
-route on 4 threads; everything else was the committed flow.
-
-- 235 top registers face each bank and 371 the sweep; at the tap search
-  their mean arrivals were 501.9 to 523.3 ps, against the top's mean of
-  460.7 ps. The taps came to ``clknet_0_clk`` (bank 0),
-  ``delaynet_28_clk`` (banks 1 to 3) and ``delaynet_7_clk`` (sweep), and the
-  partitions' registers ended -16.2 to +10.4 ps from the registers facing
-  them, +31.0 to +69.8 ps from the top's mean. The tap search tried every
-  tap from the earliest on and took about 20 minutes of the stage's hour.
-- Tree stage: setup -96.3 ps, TNS -2,715.1 ps (the ninth's budget-view top:
-  -52.8 ps, -1,026.1 ps); hold +2.3 ps (FF).
-- Global route: setup -87.6 ps, TNS -2,143.2 ps, hold -7.7 ps (FF),
-  -16.1 ps (SS); 22,314 cells (the ninth's: -60.3 ps, -1,226.9 ps).
-
-The misses moved from the inputs to the outputs. The worst, at global
-route:
-
-.. code-block:: text
-
-   u_sweep/ep_current[0] -> ep_current[0]      -87.6   (ep_current[1], [2]: -84.2, -82.4)
-     u_sweep/clk 325.5, arc 1268.6 (L + T - share), AND2 46.8: arrival 1641.0
-     capture register clock 411.9 ps, against the sweep registers at 325.5 + 199.7 = 525.2 ps
-   u_bank2/evt_index[6] -> sweep_evt_index[30]  -69.3   capture register clock 409.6 ps
-   u_bank1/evt_valid -> sweep_evt_valid[1]      -65.9   capture register clock 410.2 ps
-
-So the top registers that face a partition are spread too widely for one
-tap to serve them: at the global route's parasitics some that capture from
-the partitions' outputs are clocked about 110 ps before the partition's
-registers, and in the ninth's top some that launch into their inputs
-about 110 ps after. A scratch session on the two tree-stage databases (the
-stage's clock wire estimate on M5; ``get_fanin`` and ``get_fanout`` from each
-partition's pins) gave the facing registers of each partition on each side
-a spread of 6 to 142 ps (the sweep's capturing side: 468.7 to 610.7 ps in
-the trial, 483.5 to 587.1 ps in this build's top). The earliest of them
-there, 468.7 ps, is 57 ps later than the 411.9 ps that global route gave
-``ep_current[0]``, so the tree stage's estimate and the global route's
-parasitics also differ on the top's tree; by how much for each register
-was not measured.
-
-The change was not taken into the flow. What would hold the shares is to
-balance the facing registers themselves, as the tree stage does for the
-port registers (groups on their leaf buffers, moved by chains to other tree
-nets), with the partitions tapped to their mean afterwards. With about 56
-groups against the port registers' 13, the present search (up to 24
-candidate nets a group, each with a full timing update) would take hours,
-so it needs a cheaper candidate choice first.
+The ``fre`` input's miss is one path: ``u_free.fre_credit`` (``SDFHx1``)
+drives both the inverter to ``u_sweep/fre_credit`` and a ``BUFx6f`` about
+38 um away, so its clock to output takes 104.3 ps at a 110 ps slew; on the
+sweep's real view the path has 778 ps of slack, so no repair touches it.
 
 CI
 --

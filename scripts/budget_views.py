@@ -7,53 +7,64 @@ period than its share while flat timing still passes. In this view each
 budgeted port's arcs to the clock pin say instead what the partition's
 constraints promised it, counted from the clock pin:
 
-- an input's setup (and recovery) constraint is T - L - max - Us, so that
-  the data must reach the pin max after the partition's mean register
-  clock;
-- its hold (and removal) constraint is L + min - Uh;
-- an output's clock-to-output delay is L + T - max in a slow or typical
-  view and L - min in a fast one, since one arc holds one figure at each
-  corner and the slow corner binds setup, the fast one hold.
+- an input's setup (and recovery) constraint is T - Ll - max - Us, so
+  that the data must reach the pin max after the partition's registers'
+  mean late clock arrival;
+- its hold (and removal) constraint is Le + min - Uh;
+- an output's clock-to-output delay, as the top reads it after its
+  derate, is Ll + T - max in a slow or typical view and Le - min in a fast
+  one, since one arc holds one figure at each corner and the slow corner
+  binds setup, the fast one hold.
 
-T is the partition's clock period, L its registers' mean clock latency at
-the view's corner (the .latency file beside the view) and max and min the
-group's -max and -min from the partition's functional constraints. Us and
-Uh are the clock's setup and hold uncertainty in those constraints. The
-top's constraints charge their own uncertainty (35 and 8 ps, as in the
-partitions' constraints) on the check at the view's input pin, while the
-partition already charges its own on the inside of the crossing, and the
-input figures of the port budgets (scripts/budget_check.py) count the
-data's arrival alone; without
-Us and Uh the view held each input 35 ps (setup) and 8 ps (hold) tighter
-than its budget. An output's figure stays as it was, since the budgets'
+T is the partition's clock period, Ll and Le its registers' mean late and
+early clock latency at the view's corner (the .latency file beside the
+view: 'clk late' and 'clk early' lines, or else the midway 'clk' figure
+for both) and max and min the group's -max and -min from the partition's
+functional constraints. Us and Uh are the clock's setup and hold
+uncertainty in those constraints. The top's constraints charge their own
+uncertainty (35 and 8 ps, as in the partitions' constraints) on the check
+at the view's input pin, while the partition already charges its own on
+the inside of the crossing, and the input figures of the port budgets
+(scripts/budget_check.py) count the data's arrival alone; without Us and
+Uh the view held each input 35 ps (setup) and 8 ps (hold) tighter than its
+budget. An output's figure keeps the uncertainty, since the budgets'
 output figures count from the top's required time, uncertainty included,
-as the top's check on the view does. Both rise and fall tables take the
-figure; the transition tables, the pins' capacitances and the clock pin's
-own groups stay as they were.
+as the top's check on the view does. Both rise and fall tables take the figure;
+the transition tables, the pins' capacitances and the clock pin's own
+groups stay as they were.
 
-L is one figure a corner, taken midway between the registers' early and
-late clock arrival. Flat timing counts a setup budget from the registers'
-mean late arrival and a hold budget from their mean early one, and the
-top's checks on the view count from the clock pin's early or late arrival,
-less reconvergence credit. Read on the tenth top (a scratch session on its
-final database, against flat timing's register means): at the slow corner
-the sweep's registers' mean late arrival came 18.3 ps after its clock
-pin's late arrival plus L, and the pin's early arrival with the credit was
-7.1 ps before its late one, so the view held the sweep's inputs' setup
-25.4 ps tighter than flat timing's reading of the same budget, and its
-outputs' setup about 18 ps looser. At the fast corner the banks' mean
-early arrival came 12.1 ps before their pins' early arrival plus L, which
-makes the view's outputs' hold about 12 ps looser and its inputs' hold at
-least that much tighter.
+The top derates every cell's delay, a view's arcs among them (5% late
+and early in its constraints, as in the partitions'), but not the setup and
+hold figures of a check. So an output's clock-to-output table holds its
+figure divided by the late derate in a slow or typical view and by the
+early derate in a fast one, taken from the partition's constraints' derate
+of every cell; without that the top read a slow view's outputs about 60 ps
+late (5% of some 1,240 ps) and a fast view's about 9 ps early.
+
+The view sessions have so far written only the midway figure, taken
+midway between the registers' early and late clock arrival, while flat
+timing counts a setup budget from the registers' mean late arrival and a
+hold budget from their mean early one. Read on the tenth top (a scratch
+session on its final database, against flat timing's register means): at
+the slow corner the sweep's registers' mean late arrival came 18.3 ps
+after its clock pin's late arrival plus the midway figure, so a view on it
+held the sweep's inputs' setup that much tighter than flat timing's
+reading of the same budget; the sweep alone gave a mean late latency of
+216.5 ps against the midway 199.7 ps, which closes that to 1.5 ps. The
+top's setup checks on a view count from the clock pin's early arrival
+plus reconvergence credit, which on the sweep's pin was 7.1 ps before its
+late arrival; that stays.
 
 The scan ports keep their real arcs: the functional mode, which the top's
 stages time, holds their paths off with scan_en, and a chain may run from
 one partition's scan_out straight into the next one's scan_in, a path that
 budgets for each side alone do not describe.
 
-It stops on a missing file, a line it cannot read, a timing group on a
-budgeted pin that is not to the clock, or a budgeted port with no arc, and
-it lists the pins that it left alone.
+It stops on a missing file, a line it cannot read, constraints without
+the clock's uncertainty or the derate of every cell, a latency file with a
+late figure and no early one, a timing group on a budgeted pin that is not
+to the clock, or a budgeted port with no arc, and it lists the pins that
+it left alone.
 
 Usage: budget_views.py VIEW_LIB LATENCY FUNC_SDC CORNER OUT_LIB
 """
@@ -65,6 +76,7 @@ import sys
 from budget_check import port_delays
 
 PERIOD = re.compile(r"^set\s+clk_period\s+([0-9.]+)\s*$")
+DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+-cell_delay\s+-net_delay\s+([0-9.]+)\s*$")
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+\[get_clocks\s+\{?clk\}?\]\s*$")
 LOAD = re.compile(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$")
 GROUP_OPEN = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s*\(([^)]*)\)\s*\{\s*$")
@@ -79,10 +91,12 @@ NUMBER = re.compile(r"-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?")
 
 def read_budgets(path):
     """Port patterns with direction, max and min (ps), the period, the
-    output load and the clock's setup and hold uncertainty."""
+    output load, the clock's setup and hold uncertainty and the early and
+    late derate of every cell."""
     period = None
     load = None
     uncertainty = {}
+    derate = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             text = line.strip()
@@ -90,6 +104,11 @@ def read_budgets(path):
                 period = float(PERIOD.match(text).group(1))
             elif LOAD.match(text):
                 load = float(LOAD.match(text).group(1))
+            elif DERATE.match(text):
+                side, value = DERATE.match(text).groups()
+                if side in derate:
+                    sys.exit(f"{path}:{number}: a second -{side} derate of every cell")
+                derate[side] = float(value)
             elif UNCERTAINTY.match(text):
                 side, value = UNCERTAINTY.match(text).groups()
                 if side in uncertainty:
@@ -113,25 +132,50 @@ def read_budgets(path):
     for side in ("setup", "hold"):
         if side not in uncertainty:
             sys.exit(f"{path}: no 'set_clock_uncertainty -{side} ... [get_clocks clk]'")
+    for side in ("early", "late"):
+        if side not in derate:
+            sys.exit(f"{path}: no 'set_timing_derate -{side} -cell_delay -net_delay ...' for every cell")
     for pattern, entry in budgets.items():
         if "max" not in entry or "min" not in entry:
             sys.exit(f"{path}: {pattern} lacks a -max or -min figure")
     if not budgets:
         sys.exit(f"{path}: no port delay")
-    return period, load, uncertainty, budgets
+    return period, load, uncertainty, derate, budgets
 
 
 def read_latency(path):
+    """The clock's mean register latency: the midway figure on a line 'clk
+    L', and the late and early means on lines 'clk late L' and 'clk early
+    L' where the view session wrote them; without those both take the
+    midway figure."""
+    figures = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             fields = line.split()
-            if len(fields) == 2 and fields[0] == "clk":
-                latency = float(fields[1])
-                if latency <= 0:
-                    sys.exit(f"{path}:{number}: latency {latency} ps; the view is of a partition "
-                             "without a clock tree")
-                return latency
-    sys.exit(f"{path}: no latency of clk")
+            if not fields:
+                continue
+            if len(fields) == 2 and NUMBER.fullmatch(fields[1]):
+                key = "midway"
+            elif len(fields) == 3 and fields[1] in ("late", "early") and NUMBER.fullmatch(fields[2]):
+                key = fields[1]
+            else:
+                sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
+            if fields[0] != "clk":
+                continue
+            if key in figures:
+                sys.exit(f"{path}:{number}: a second {key} latency of clk")
+            figures[key] = float(fields[-1])
+            if figures[key] <= 0:
+                sys.exit(f"{path}:{number}: latency {figures[key]} ps; the view is of a partition "
+                         "without a clock tree")
+    if "midway" not in figures:
+        sys.exit(f"{path}: no latency of clk")
+    if ("late" in figures) != ("early" in figures):
+        sys.exit(f"{path}: a late latency of clk without an early one, or the reverse")
+    figures["both"] = "late" in figures
+    figures.setdefault("late", figures["midway"])
+    figures.setdefault("early", figures["midway"])
+    return figures
 
 
 def budget_for(pin, budgets):
@@ -142,15 +186,18 @@ def budget_for(pin, budgets):
 
 
 def figure(entry, timing_type, corner, period, latency, uncertainty):
+    """Setup arcs and the slow and typical outputs count from the late
+    latency, hold arcs and the fast outputs from the early one."""
+    late, early = latency["late"], latency["early"]
     if entry["direction"] == "input":
         if timing_type in ("setup_rising", "recovery_rising"):
-            return period - latency - entry["max"] - uncertainty["setup"]
+            return period - late - entry["max"] - uncertainty["setup"]
         if timing_type in ("hold_rising", "removal_rising"):
-            return latency + entry["min"] - uncertainty["hold"]
+            return early + entry["min"] - uncertainty["hold"]
     elif timing_type == "rising_edge":
         if corner == "fast":
-            return latency - entry["min"]
-        return latency + period - entry["max"]
+            return early - entry["min"]
+        return late + period - entry["max"]
     return None
 
 
@@ -160,7 +207,7 @@ def main():
     lib_path, latency_path, sdc_path, corner, out_path = sys.argv[1:]
     if corner not in ("slow", "fast", "typical"):
         sys.exit(f"corner {corner}: slow, fast or typical")
-    period, load, uncertainty, budgets = read_budgets(sdc_path)
+    period, load, uncertainty, derate, budgets = read_budgets(sdc_path)
     latency = read_latency(latency_path)
     with open(lib_path) as source:
         lines = source.read().split("\n")
@@ -188,7 +235,8 @@ def main():
             if "variable_2" in body or not axis or "total_output_net_capacitance" not in body:
                 continue
             templates[name] = numbers_in(axis.group(1))
-    context = {"path": lib_path, "templates": templates, "load": load, "uncertainty": uncertainty}
+    context = {"path": lib_path, "templates": templates, "load": load, "uncertainty": uncertainty,
+               "derate": derate}
 
     out = []
     stack = []          # (group name, argument) of the open groups
@@ -238,8 +286,10 @@ def main():
     with open(out_path, "w") as target:
         target.write("\n".join(out))
     print(f"{out_path}: {sum(done.values())} arcs on {len(done)} pins from the budgets "
-          f"(T {period:g} ps, L {latency:g} ps, Us {uncertainty['setup']:g} ps, "
-          f"Uh {uncertainty['hold']:g} ps, {corner}); left alone: "
+          f"(T {period:g} ps, L late {latency['late']:g} ps, early {latency['early']:g} ps"
+          f"{'' if latency['both'] else ' (the midway figure for both)'}, "
+          f"Us {uncertainty['setup']:g} ps, Uh {uncertainty['hold']:g} ps, "
+          f"derate {derate['late']:g} late, {derate['early']:g} early, {corner}); left alone: "
           f"{', '.join(sorted(untouched)) or 'none'}; budgeted pins without an arc: "
           f"{len(idle)} ({', '.join(sorted({pin.split('[')[0] for pin in idle})) or 'none'})")
 
@@ -267,13 +317,17 @@ def rewrite(timing, pin, budgets, corner, period, latency, unit_ps, context, don
     target = value / unit_ps
     if timing_type == "rising_edge":
         # The budget counts from the pin driving the constraints' load, so
-        # the arc keeps its own rise with load about that point.
+        # the arc keeps its own rise with load about that point. The top
+        # derates the arc as a cell delay, late in a slow or typical view
+        # and early in a fast one, so the table holds the figure before
+        # that derate.
         load = context["load"]
+        scale = context["derate"]["early" if corner == "fast" else "late"]
 
         def remake(numbers, index):
             if index is None or len(index) != len(numbers):
                 sys.exit(f"{lib_path}: pin {pin}: a delay table without its load index")
-            return [target + number - interpolate(index, numbers, load) for number in numbers]
+            return [(target + number - interpolate(index, numbers, load)) / scale for number in numbers]
     else:
         def remake(numbers, index):
             return [target] * len(numbers)
