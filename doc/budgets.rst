@@ -1919,3 +1919,12 @@ the sweep's ``ep_current`` outputs came about 110 ps before the sweep's
 registers. One tap per partition cannot serve them; the facing registers
 themselves must be balanced, which the present chain search is too slow
 to do for their 56 or so groups. The change was not taken.
+
+A third trial, on the mended views but still with the midway latency
+(``runs/2026-12-25-tenth-top.rst``, 'A third trial'), reached global route
+at setup -21.0 ps (TNS -33.8 ps) and hold +1.4 ps (FF), +11.8 ps (SS). Its
+worst path is inside the top (the long-wire family of ``cmd_count``); the
+partition crossings miss by 8.8 ps (``fre_credit``, whose flip-flop repair
+had now unloaded) and 4.0 ps (``reg_wdata[14]``). Most of what the first
+two trials showed was the views' faults; the facing registers' spread,
+which the second trial measured, was not measured in this one.

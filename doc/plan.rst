@@ -464,17 +464,20 @@ partitions pass on them, but the top's own figures moved by up to 47 ps and
 11 groups are not covered. A third rebudget would chase the top again, so
 the budgets of commit 21919f4 are frozen: ``constraints/port_budgets.frozen``
 holds them and ``make budget-freeze-check``, in CI, fails when the
-partitions' constraints differ from it. The 11 groups stay open as the
-top's misses against its share (pending ``port_budgets``). The top can be
-timed against its shares on partition views made from the budgets
-(``TOP_VIEW_BASIS=budget``); the first such top, to global route, misses
-them by up to 60.3 ps, on clock skew between its partition-facing
-registers and the partitions and on hold buffers in narrow output windows
-(``doc/budgets.rst``, 'Timing the top against its shares'). Tapping each
-partition to the mean of the registers that face it was tried and made the
-misses larger, since those registers spread by up to 142 ps; the tree stage
-is next to balance the facing registers themselves, with a cheaper search
-than the port registers' one.
+partitions' constraints differ from it. The groups that a top leaves
+uncovered stay open as its misses against its share (pending
+``port_budgets``; the tenth top: 5 of 22, with outputs read by edge). The
+top can be timed against its shares on partition views made from the
+budgets (``TOP_VIEW_BASIS=budget``); the first such top, to global route,
+missed them by up to 60.3 ps, and tapping each partition to the mean of
+the registers that face it made the misses larger. Both ran on views that
+charged the top's uncertainty at the inputs and its derate on the outputs
+and read one midway latency; mended, and with late and early latency, the
+views agree with ``make budget-check`` within about 15 ps on most groups
+(``doc/budgets.rst``, 'The budget views read against flat timing'). The
+next top is to have the view sessions write late and early latency, to be
+timed or repaired on the mended views, and to balance its
+partition-facing registers in the tree stage.
 
 RTL freeze
 ----------

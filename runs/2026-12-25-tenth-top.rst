@@ -244,6 +244,39 @@ drives both the inverter to ``u_sweep/fre_credit`` and a ``BUFx6f`` about
 38 um away, so its clock to output takes 104.3 ps at a 110 ps slew; on the
 sweep's real view the path has 778 ps of slack, so no repair touches it.
 
+A third trial: the top on the mended budget views
+-------------------------------------------------
+
+With the uncertainty and derate mended (f1c1186; the views still read the
+one midway latency of the ``.latency`` files, so inputs are held about
+18 ps too tight and slow outputs about 20 ps too loose), ``make top-grt
+TOP_VIEW_BASIS=budget TOP_BUILD=build/rce_top_budget TOP_THREADS=8`` ran
+from the floorplan to global route, 15:15 to 15:40 UTC (its synthesis was
+the ninth trial's, whose inputs had not changed):
+
+- Placement: setup +43.0 ps, 15,695 cells. Tree: setup -18.4 ps, hold
+  +13.2 ps (FF); 5,114 hold buffers; 185 port registers in 10 groups,
+  spread 25.9 ps after one chain.
+- Global route: 0 overflow; setup -21.0 ps, TNS -33.8 ps, hold +1.4 ps
+  (FF), +11.8 ps (SS); 21,404 cells. The first trial on the faulty views
+  read -60.3 ps, TNS -1,226.9 ps, hold -7.6 and -22.8 ps; the tenth top on
+  the real views -62.6 ps, TNS -162.4 ps.
+
+The three failing paths (``reports/grt_timing.rpt``):
+
+.. code-block:: text
+
+   u_ingress.cmd_count[4] -> u_free.wrap_stall      -21.0   wire2893 (BUFx16f) 138.0 ps into 29.6 fF,
+                                                              the fourth top's long-wire family
+   u_free.fre_credit -> u_sweep/fre_credit           -8.8   QN now drives 1.6 fF: 68.9 ps (104.3 on the tenth)
+   u_regs.reg_wdata[14] -> u_sweep/reg_wdata[14]     -4.0   nine hold buffers, then INVx3 into 30.6 fF (162.5 ps slew)
+
+and the report lists one pin over the slew limit, ``place2298/A`` at
+467.9 ps against 320 ps. So on mended views the top can be held near its
+shares by its own repair: the partition crossings miss by 8.8 ps and
+4.0 ps at global route, against -60.3 ps before. This trial was not
+routed.
+
 CI
 --
 

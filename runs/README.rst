@@ -431,6 +431,16 @@ counts are empty where the run stopped before routing.
      -
      - 22,314 of its own
      - ``2026-12-25-tenth-top.rst``
+   * - top on the mended budget views (f1c1186, midway latency), trial, to global route
+     - ``rce_top``
+     - global route
+     - -21.0
+     - -33.8
+     - +1.4 (FF), +11.8 (SS)
+     - 0
+     -
+     - 21,404 of its own
+     - ``2026-12-25-tenth-top.rst``
    * - top, tenth build (70f384a), to global route
      - ``rce_top``
      - global route

@@ -40,8 +40,10 @@ partitions' real views. A top timed on views made from the budgets
 to 60.3 ps, on clock skew between its partition-facing registers and the
 partitions and on hold buffers in narrow output windows; tapping each
 partition to the mean of those registers made it worse. Those views held
-inputs 35 ps tighter than their budgets, which is mended, and still read
-the partitions' latency as one midway figure (pending `port_budgets`,
+inputs 35 ps too tight and read slow outputs about 60 ps late; mended, a
+top on them reached global route at setup -21.0 ps with its partition
+crossings within 8.8 ps of their shares. The views still read the
+partitions' latency as one midway figure (pending `port_budgets`,
 `doc/budgets.rst`). The RTL is frozen at commit
 c77ee73. Figures name their run.
 
