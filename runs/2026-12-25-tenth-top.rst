@@ -294,7 +294,12 @@ build folder and an empty HOME (``env -i HOME=... PATH=... bash -c
 attempt that passed empty ``YOSYS_EXE`` and ``OPENROAD_EXE`` variables
 into that environment stopped in the partitions' synthesis (``synth.sh:
 -V: command not found``); that was the invocation's fault, and the second
-attempt passed only ``HOME`` and ``PATH``.
+attempt passed only ``HOME`` and ``PATH``. It passed again the same way at
+4c4e40c (34 min 47 s) and at b2bd618 (34 min 31 s), which holds every
+script change of that session (the last, f1c1186, to
+``scripts/budget_views.py``, which CI runs on its fault through ``make
+budget-views-fault``); the commits after b2bd618 change only records and
+documents.
 
 What the tenth build gained and lost
 ------------------------------------
