@@ -1893,6 +1893,11 @@ So a top timed on the mended views would be held to the budget check's
 five uncovered groups and, beyond them, to the bank's ``rst`` input and
 ``upd`` outputs.
 
+A session that repairs against the views beside the real ones must define
+all its corners before it reads a library: OpenROAD's resizer aborts on a
+scene added later with ``define_scene`` (``runs/2026-12-25-tenth-top.rst``,
+'A scratch trial: a budget ECO with an incremental reroute').
+
 The default stays ``TOP_VIEW_BASIS=real``. Both trials below ran on the
 views before these mends, which held the inputs 35 ps (setup) and 8 ps
 (hold) too tight, the slow outputs about 60 ps too late and the fast ones

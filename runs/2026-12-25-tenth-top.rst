@@ -277,6 +277,39 @@ shares by its own repair: the partition crossings miss by 8.8 ps and
 4.0 ps at global route, against -60.3 ps before. This trial was not
 routed.
 
+A scratch trial: a budget ECO with an incremental reroute
+--------------------------------------------------------
+
+A scratch OpenROAD session (not in the repository) opened the tenth top's
+``final_eco1.odb``, the final stage's routed database before fill, on 4
+threads. Its four corners were defined at the start: ``slow`` and ``fast``
+on the real views, and ``budget_slow`` and ``budget_fast`` on the mended
+budget views with hand-made late and early latency files. An earlier
+attempt added the budget corners with ``define_scene`` after the
+libraries were read, and ``repair_timing`` and then ``set_layer_rc``
+aborted on them, so the resizer takes no scene made later.
+
+- ``repair_timing -setup -setup_margin 2`` found 4 endpoints and resized 6
+  cells, and could not repair them all. ``makeBufferedNet`` failed for
+  ``u_free.fre_credit``'s and ``sweep_evt_index[41]``'s ``QN``.
+- ``repair_timing -hold -hold_margin 2`` found 43 endpoints under the
+  margin and added 36 hold buffers, and could not bring them all within it
+  (RSZ-0064).
+- After ``detailed_placement`` and the incremental global route, 83 nets
+  had changed pins or moved cells. Only their wires were destroyed, in 278
+  s from the start of the ECO.
+- ``detailed_route`` then worked through the whole die. Its first pass
+  took 38 minutes and left 620 violations; its second had 510 at 80%
+  after another 28 minutes. The session was stopped there, 17:05 UTC, and
+  wrote nothing.
+
+So on this machine, destroying only the touched nets' wires did not make
+the router's work smaller than the final stage's whole reroute (about an
+hour on 12 threads). The budget repair itself left the ``fre_credit`` and
+``evt_index[41]`` paths unrepaired on the budget corners; whether a
+tighter margin or a flow that times on the budget views from the start
+mends them was not tried.
+
 CI
 --
 
