@@ -278,7 +278,7 @@ shares by its own repair: the partition crossings miss by 8.8 ps and
 routed.
 
 A scratch trial: a budget ECO with an incremental reroute
---------------------------------------------------------
+---------------------------------------------------------
 
 A scratch OpenROAD session (not in the repository) opened the tenth top's
 ``final_eco1.odb``, the final stage's routed database before fill, on 4
