@@ -67,7 +67,7 @@ ci:
 	$(MAKE) xprop-check xprop-fault
 	$(MAKE) -j2 scan-check
 	$(MAKE) scan-fault
-	$(MAKE) budget-freeze-check budget-freeze-fault budget-views-fault
+	$(MAKE) budget-freeze-check budget-freeze-fault budget-views-fault budget-views-input-fault
 
 # Sign-off
 #
@@ -98,7 +98,8 @@ signoff:
 	$(MAKE) budget-freeze-check || status=1; \
 	$(MAKE) ir-levels || status=1; \
 	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
-	  budget-freeze-fault budget-views-fault ir-levels-fault wells-fault CHECK_STAGE=final || status=1; \
+	  budget-freeze-fault budget-views-fault budget-views-input-fault ir-levels-fault wells-fault \
+	  CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:

@@ -127,7 +127,7 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make wells-check` | every n-well of the top's GDS holds a tap at some level of the hierarchy (stands in for the top's `lvs` wells item) |
 | `make budget-views` | partition views whose port arcs are made from the frozen budgets; `make top-grt TOP_VIEW_BASIS=budget TOP_BUILD=build/rce_top_budget` builds a top that is timed on them (`doc/budgets.rst`, 'Timing the top against its shares') |
 | `make budget-freeze-check` | the partitions' constraints against the frozen port budgets (`constraints/port_budgets.frozen`) |
-| `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `budget-views-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
+| `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `budget-views-fault`, `budget-views-input-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
 | `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one and failing at the end (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make model` | both Murphi models, outside CI |
 
