@@ -1782,8 +1782,11 @@ into another's ``scan_in``, which budgets for each side alone do not
 describe). Sign-off, flat timing and the top's own hand-off views always
 read the real views. The script stops on an arc that is not to the clock
 (``make budget-views-fault``), and on constraints without the uncertainty
-or the derate, or a latency file that it cannot read (each seen by hand on
-a changed copy).
+or the derate, or a latency file that it cannot read; ``make
+budget-views-input-fault`` holds those stops and an input's setup and hold
+figures from a late and early latency (in CI; it failed on two changed
+copies of the script, one without Us and one reading the midway latency
+for hold).
 
 The budget views read against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -331,8 +331,9 @@ attempt passed only ``HOME`` and ``PATH``. It passed again the same way at
 4c4e40c (34 min 47 s) and at b2bd618 (34 min 31 s), which holds every
 script change of that session (the last, f1c1186, to
 ``scripts/budget_views.py``, which CI runs on its fault through ``make
-budget-views-fault``); the commits after b2bd618 change only records and
-documents.
+budget-views-fault``), and at 9490c09 (33 min 12 s), which adds ``make
+budget-views-input-fault`` to CI (it passed there); the commits after
+9490c09 change only records and documents.
 
 What the tenth build gained and lost
 ------------------------------------

@@ -25,7 +25,7 @@ ends SIGNOFF OPEN: every group passes, drc among them, except `ir` and
 `lvs`, which stay OPEN on their `tool:` rows (setup +14.7 ps, hold
 +9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`). Its first
 whole run had ended SIGNOFF FAIL only on a stale pending row, since
-removed. `.ci/run` passed at b2bd618 in a fresh clone (35 minutes).
+removed. `.ci/run` passed at 9490c09 in a fresh clone (33 minutes).
 The two checks that cannot serve this design as it stands (the `tool:`
 rows in `signoff/pending`, retried on the tenth top) are these: `ir` puts each partition's power
 on one node at its centre, and `lvs` counts only the top cell's own taps
