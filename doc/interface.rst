@@ -53,7 +53,8 @@ Top ports
      - out
      - 1
      - ``clk``
-     - route command ready, driven by a register
+     - route command ready, driven by a register ANDed with the synchronized
+       core reset
    * - ``cmd_data``
      - in
      - 128
@@ -88,7 +89,8 @@ Top ports
      - out
      - 1
      - ``clk``
-     - freed ID valid, driven by a register
+     - freed ID valid, driven by a register ANDed with the synchronized core
+       reset
    * - ``free_data``
      - out
      - 32
@@ -155,13 +157,14 @@ accepted and counted but changes nothing.
 Each accepted command gets a sequence number, counted from 0 at the end of a
 core reset and kept modulo 2^16. The first command accepted after reset is
 number 0. Software keeps the same count, and for each ID remembers the number
-of the last command that had a valid lane on it.
+of the last command that had a valid lane with a nonzero delta on it.
 
-``cmd_ready`` is low while the core is in reset or clearing its memories
-(about 300 cycles after ``rst_n`` rises), while any internal buffer could not
-take another command, and while a freed ID waits on the free port with a tag
-that is 2^15 - 64 or more commands old (see Free port). It does not depend
-combinationally on ``cmd_valid``.
+``cmd_ready`` is low while the core is in reset or clearing its memories (see
+Resets). Clearing ends 264 cycles after ``rst_n`` rises. ``cmd_ready`` is also
+low while any internal buffer could not take another command. It falls within
+two cycles once the command count is 2^15 - 67 ahead of the tag of a free
+waiting in the engine, so no command is taken once the count is 2^15 - 65
+ahead of that tag. It does not depend combinationally on ``cmd_valid``.
 
 Counts
 ------
@@ -188,13 +191,14 @@ order:
    * - old count is 32,767 (saturated)
      - 32,767
      - nothing; the delta is ignored
-   * - the stored word has bad parity
+   * - the stored word has bad parity and the delta is nonzero
      - 32,767
      - parity error counted, with the first offending ID; the delta is dropped
 
 A count of 32,767 is saturated and sticky. It never changes again and is
 never freed until software rewrites it through the indirect count access or
-the core is reset. A delta of zero changes nothing and reports nothing.
+the core is reset. A delta of zero changes nothing and reports nothing, even on
+a word with bad parity.
 
 Each count is stored with an even parity bit as one 16-bit word: bits 14:0 are
 the count and bit 15 makes the number of ones in the word even. All counts are
@@ -207,8 +211,8 @@ A zero crossing makes the ID a candidate, unless it is already one. A
 candidate is stamped with the current epoch and waits until that epoch has
 drained. The engine then rereads the count (a recheck). The ID is freed when
 the count reads zero with good parity and no update or zero event of that ID
-is still on its way through the engine. If the count reads nonzero the
-candidate is dropped. If an update or zero event is still on its way, the
+is still on its way through the engine. A count read nonzero or with bad parity
+drops the candidate. If an update or zero event is still on its way, the
 candidate is queued again with the current epoch. An ID that falls to zero
 again while it is a candidate is kept, and it then waits for the newer epoch
 before it is rechecked.
@@ -239,28 +243,39 @@ Epoch ``e`` is drained when all of the following hold:
 * ``e`` is not current,
 * the settle time after the last core reset has ended,
 * for ``e`` and for every older tag (from ``ep_current + 1`` round to ``e``),
-  the in-flight counter is zero and ``GRACE`` cycles have passed since
-  ``ep_current`` advanced away from that tag.
+  the in-flight counter is zero and ``GRACE`` cycles have passed since the
+  engine advanced away from that tag.
+
+A tag that has not been current since the last core reset is idle, and its
+grace is over. The engine advances a cycle before ``ep_current`` shows the new
+tag, and it counts a stamp two ``clk`` edges after the port takes it. A tag can
+therefore read drained in ``EPOCH_STATUS`` up to three cycles before ``GRACE``
+cycles have passed at the port, while a stamp of that tag is still on its way.
+No free is early, because a candidate takes its epoch many cycles after its
+zero crossing is accepted.
 
 ``GRACE`` covers the time for a new ``ep_current`` to reach the forwarding
 pipeline and for its stamps to come back. It must be set to at least that
-round trip.
+round trip, measured from ``ep_current`` changing at the port to the arrival at
+the port of the last stamp with the old tag.
 
-After a core reset ``ep_current`` is 0 and stays 0 for ``SETTLE`` cycles, and
-no epoch is drained meanwhile. ``SETTLE`` must be at least the longest time a
-packet stays in the forwarding pipeline, so that every packet stamped before
-the reset has left by then. The epoch then advances to 1. Tag 0's grace
-after that advance is ``GRACE`` + ``SETTLE`` cycles instead of ``GRACE``,
-because retires of packets stamped before the reset may have cancelled stamps
-made after it, so its counter cannot be trusted until then. Meanwhile tag 0
-holds back the drain of every newer tag, as any tag in its grace does.
+After a core reset ``ep_current`` is 0 and stays 0 for ``SETTLE`` cycles,
+counted from the rise of ``rst_n`` with clearing included, and no epoch is
+drained meanwhile. ``SETTLE`` must be at least the longest time a packet stays
+in the forwarding pipeline, so that every packet stamped before the reset has
+left by then. The epoch then advances to 1, and ``ep_current`` shows 1
+``SETTLE`` + 6 cycles after ``rst_n`` rises. Tag 0's grace after that advance
+is ``GRACE`` + ``SETTLE`` cycles instead of ``GRACE``, because retires of
+packets stamped before the reset may have cancelled stamps made after it, so
+its counter cannot be trusted until then. Meanwhile tag 0 holds back the
+drain of every newer tag, as any tag in its grace does.
 
 Free port
 ---------
 
 A freed ID is transferred on an edge where ``free_valid`` and ``free_ready``
 are both high. ``free_valid`` stays high and ``free_data`` stays stable until
-the transfer.
+the transfer or a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -278,18 +293,18 @@ A free with tag ``S`` reflects every update of the commands numbered below
 ``S``. Software keeps its own command count ``N`` without wrapping, and
 widens the tag to the full count as ``T = N - ((N - S) mod 2^16)``, where
 ``N`` is the count of commands accepted up to the edge that takes the free.
-It discards a free of ID ``x`` when its last command with a lane on ``x`` has
-full number ``n >= T``, because that command may have been applied after the
-recheck read zero. A later zero crossing then frees ``x`` again. The widening
-is exact because the engine holds ``cmd_ready`` low while ``free_valid`` is
-high and the command count is 2^15 - 64 or more ahead of the waiting tag, so
-no free is taken more than 2^16 commands after its tag. Comparing the 16-bit
-numbers directly is wrong when the last command on ``x`` is more than 2^15
-commands older than the tag.
+It discards a free of ID ``x`` when its last command with a nonzero delta on
+``x`` has full number ``n >= T``, because that command may have been applied
+after the recheck read zero. A later zero crossing then frees ``x`` again. The
+widening is exact because ``cmd_ready`` keeps the count of accepted commands
+within 2^15 - 65 of the tag of a waiting free (see Route commands), far inside
+the 2^16 that the widening needs. Comparing the 16-bit numbers directly is
+wrong when the last command on ``x`` is more than 2^15 commands older than the
+tag.
 
-Frees leave in the order in which their rechecks were answered. While
-``free_ready`` is low, frees wait in the engine and the reclamation stalls
-behind them, and eventually ``cmd_ready`` falls.
+Frees leave in the order in which their rechecks were issued, so their tags
+never decrease. While ``free_ready`` is low, frees wait in the engine and the
+reclamation stalls behind them, and eventually ``cmd_ready`` falls.
 
 Registers
 ---------
@@ -298,14 +313,18 @@ Registers are 32 bits wide and read through AHB-Lite. Only word accesses
 (``hsize`` = 2, address bits 1:0 zero) are supported. Other sizes, unmapped
 addresses and accesses to core registers while the core is in reset or
 clearing complete with an ERROR response (two cycles, as AHB-Lite requires).
-Writes to read-only registers are ignored. Fields not listed read as zero.
+Addresses in a block's window that hold no register answer OKAY, read as zero
+and ignore writes. Only 0x600 - 0xFFF is unmapped. Writes to read-only
+registers are ignored. Fields not listed read as zero.
 Bursts are taken as single transfers, so ``hburst`` is not read, and every
 ``hprot`` level is granted, so ``hprot`` is not read either. ``htrans[1]``
 alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY).
 
 Fabric registers answer with no wait state. Core registers are reached
-through a four-phase handshake into the ``clk`` domain and answer after a few
-wait states (about 10 ``hclk`` cycles).
+through a four-phase handshake into the ``clk`` domain. At the nominal clocks
+a core register answers after at most 9 wait states, and after at most 10 on
+the first access after a fabric reset. The top's own core registers answer
+after at most 7.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -377,7 +396,7 @@ wait states (about 10 ``hclk`` cycles).
      - RO
      - 0
      - bit 0 in progress, bit 1 done, bit 2 busy (not performed, retry),
-       bits 31:16 the word as read (read and write)
+       bits 31:16 the word as read (for a write, the word before it)
 
 .. list-table:: Bank registers (offsets within each bank's window)
    :header-rows: 1
@@ -419,6 +438,13 @@ wait states (about 10 ``hclk`` cycles).
      - RO, write clears
      - deltas applied (all valid lanes that reached the bank)
 
+A ``*_FIRST`` register holds the first report after reset or its clear, in the
+order in which the sub-banks apply updates. Of reports in one cycle it takes
+the one from the lowest-numbered sub-bank (ID bits 4:2). Updates in one
+sub-bank are applied in command and lane order, but each sub-bank applies its
+own independently, so where the reports come from different sub-banks the ID
+held can be any of theirs.
+
 .. list-table:: Sweep registers (offsets within the sweep's window)
    :header-rows: 1
 
@@ -436,12 +462,15 @@ wait states (about 10 ``hclk`` cycles).
      - ``GRACE``
      - RW
      - 64
-     - bits 15:0, cycles
+     - bits 15:0, cycles. A grace already running keeps the value it started
+       with.
    * - 0x08
      - ``SETTLE``
      - RW
      - 1024
-     - bits 15:0, cycles after core reset; takes effect while settle is running
+     - bits 15:0, cycles counted from the rise of ``rst_n``, clearing included
+       (see Epochs). A write takes effect while settle is running, and a value
+       below the cycles already counted ends the settle at once.
    * - 0x0C
      - ``EPOCH_STATUS``
      - RO
@@ -477,7 +506,7 @@ wait states (about 10 ``hclk`` cycles).
      - ``DROP_COUNT``
      - RO
      - 0
-     - candidates dropped because the count read nonzero
+     - candidates dropped because the count read nonzero or with bad parity
    * - 0x28
      - ``RETIRE_UNDERFLOW_COUNT``
      - RO
@@ -533,6 +562,9 @@ Where requests meet
    * - an indirect access and an update of one ID
      - an update accepted before the access started makes it busy; software
        sends no update of that ID during the access
+   * - an indirect write and a recheck of one ID
+     - a recheck can read the count before the write, so a free of that ID may
+       reflect the count from before the write
    * - a zero event and a recheck answer of one ID
      - the event is seen either by the bank (queued again) or by the sweep
        (queued again, or refreshed with the newer epoch); the ID is freed only
@@ -553,18 +585,22 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` resets the core domain alone. All counts, the pending bitmap, the
+``rst_n`` resets the core domain alone. A core reset must hold ``rst_n`` low
+across at least one rising ``clk`` edge. All counts, the pending bitmap, the
 candidate queue, the refresh table, the in-flight counters, the statistics and
 all core registers are cleared, and ``ep_current`` returns to 0.
-``cmd_ready`` and ``free_valid`` are low from the edge after ``rst_n`` falls
-until clearing is over. Stamps and retires that arrive meanwhile are lost.
-Fabric registers keep working and ``FABRIC_STATUS`` shows the core as not
-ready.
+``cmd_ready`` and ``free_valid`` are low from the fall of ``rst_n`` until
+clearing is over, so no command or free is transferred at the first ``clk``
+edge of a core reset. Stamp and retire slots are lost while ``rst_n`` is low
+and at the first two rising ``clk`` edges after it rises. Every slot from the
+third edge on is counted, clearing included. Fabric registers keep working and
+``FABRIC_STATUS`` shows the core as not ready.
 
 ``hresetn`` resets the fabric domain alone. The core keeps running, with its
 counts, candidates and registers intact, and the register handshake returns to
-idle on both sides. AHB accesses are accepted again from the first cycle after
-``hresetn`` rises.
+idle on both sides. ``ahb_hreadyout`` is high while ``hresetn`` is low, from
+the first ``hclk`` edge after it falls. AHB accesses are accepted again from
+the first cycle after ``hresetn`` rises.
 
 No port accepts a transfer while the logic behind it is in reset or clearing.
 
