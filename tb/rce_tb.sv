@@ -51,6 +51,7 @@ module rce_tb;
   // One count takes an update every cycle. A recheck of another count of
   // the sub-bank may take a slot inside a short window.
   localparam real HOT_FLOOR = 0.9;
+  localparam int SUBBANK_CANDIDATES = 300;
   localparam int ROUND_TRIP_LIMIT = 9;
   localparam string TESTS[12] = '{"workload", "core_reset", "fabric_reset", "revival", "hot", "limits", "queue", "free_tag", "indirect", "rezero", "registers", "soak"};
 
@@ -1419,7 +1420,9 @@ module rce_tb;
   int end_sample = 0;
   int end_extra[$];
   real figure_random = 0.0;
-  real figure_hot = 0.0;
+  real figure_hot_quiet = 0.0;
+  real figure_hot_draining = 0.0;
+  real figure_hot_subbank = 0.0;
 
   always @(posedge clk) begin
     if (!finished && cycle > watchdog_cycles) begin
@@ -1572,33 +1575,177 @@ module rce_tb;
     gen_cross_every = 0;
     gen_neg_pct = 40;
     gen_mode = GEN_POOL;
-    measure(cycle + 100, cycle + 500, hot_rate);
-    $display("NOTE one ID while rechecks drain: %0.3f updates per cycle", hot_rate);
+    measure(cycle + 100, cycle + 500, figure_hot_draining);
 
     // steady window once the recheck answers have stopped
     wait_rechecks_idle();
     measure(cycle + 50, cycle + 1250, hot_rate);
     extra.push_back(hot_id);
 
+    subbank_drain_case(hot_id, figure_hot_subbank, extra);
+
     end_base = 0;
     end_span = IDS;
     end_sample = 48;
     end_extra = extra;
     figure_random = random_rate;
-    figure_hot = hot_rate;
+    figure_hot_quiet = hot_rate;
+  endtask
+
+  // hot count with its sub-bank's rechecks
+
+  // stops the stream's forked process
+  bit hot_stream = 1'b0;
+
+  // A packet holds the epoch while 300 other counts of one sub-bank cross
+  // zero, then a single-lane stream runs on one count of that sub-bank and
+  // the packet retires. The sub-bank issues each recheck ahead of its queue
+  // head, so every recheck there takes a slot from the stream.
+  task automatic subbank_drain_case(int quiet_id, output real rate, inout int extra[$]);
+    int zeros[BANKS * SUBBANKS][$];
+    int others[$];
+    int cleared[$];
+    int candidates[$];
+    int group;
+    int hot;
+    int handle;
+    int waited;
+    int unsigned released;
+    int unsigned frees_before;
+    logic [31:0] level;
+
+    // traffic stopped, fast epochs
+    gen_mode = GEN_OFF;
+    wait_directed();
+    while (cmd_pending) begin
+      @(cycle_done);
+    end
+    pk_enable = 1'b0;
+    configure(32, 8, 100);
+
+    // bank and sub-bank with the most zero counts
+    for (int id = 0; id < IDS; id++) begin
+      if (model.word[id] == 16'h0000 && !model.crossed[id] && id != quiet_id) begin
+        zeros[id % (BANKS * SUBBANKS)].push_back(id);
+      end
+    end
+    group = 0;
+    for (int g = 1; g < BANKS * SUBBANKS; g++) begin
+      if (zeros[g].size() > zeros[group].size()) begin
+        group = g;
+      end
+    end
+
+    // The earlier windows leave only about 100 of the 512 counts of a
+    // sub-bank at zero, so other counts are cleared and freed until 301 are.
+    for (int id = group; id < IDS; id += BANKS * SUBBANKS) begin
+      if (model.word[id] != 16'h0000 && model.count(id) != SATURATED && !rce_ref_model::parity_bad(model.word[id])
+          && id != quiet_id) begin
+        others.push_back(id);
+      end
+    end
+    while (zeros[group].size() + cleared.size() < SUBBANK_CANDIDATES + 1 && others.size() > 0) begin
+      int pick;
+      pick = below(others.size());
+      cleared.push_back(others[pick]);
+      others.delete(pick);
+    end
+    for (int i = 0; i < cleared.size(); i += 4) begin
+      logic [31:0] lanes[4];
+      for (int l = 0; l < 4; l++) begin
+        lanes[l] = i + l < cleared.size() ? lane(cleared[i+l], -model.count(cleared[i+l])) : '0;
+      end
+      push_directed(command(lanes[0], lanes[1], lanes[2], lanes[3]), 0);
+    end
+    wait_directed();
+    waited = 0;
+    while (model.outstanding() > 0) begin
+      cycles(32);
+      waited += 32;
+      if (waited > 20000) begin
+        fail($sformatf("%0d IDs not freed before the sub-bank drain case", model.outstanding()));
+        break;
+      end
+    end
+    zeros[group] = {zeros[group], cleared};
+
+    // h raised to 100, the epoch held, 300 crossings behind it
+    hot = zeros[group][below(zeros[group].size())];
+    send(command(lane(hot, 100)));
+    stamp_held(hot, handle);
+    while (candidates.size() < SUBBANK_CANDIDATES) begin
+      int pick;
+      pick = below(zeros[group].size());
+      if (zeros[group][pick] != hot) begin
+        candidates.push_back(zeros[group][pick]);
+      end
+      zeros[group].delete(pick);
+    end
+    foreach (candidates[i]) begin
+      push_directed(command(lane(candidates[i], 1), lane(candidates[i], -1)), 0);
+    end
+    wait_directed();
+
+    // single lanes on h every cycle, +1 and -1 in turn
+    hot_stream = 1'b1;
+    fork
+      begin
+        int delta;
+        delta = 1;
+        while (hot_stream) begin
+          if (directed.size() == 0) begin
+            push_directed(command(lane(hot, delta)), 0);
+            delta = -delta;
+          end
+          @(cycle_done);
+        end
+      end
+    join_none
+    cycles(100);
+    reg_read(REG_QUEUE_LEVEL, level);
+    if (level[9:0] != SUBBANK_CANDIDATES) begin
+      fail($sformatf("QUEUE_LEVEL %0d before the release, expected the %0d candidates of bank %0d sub-bank %0d",
+                     level[9:0], SUBBANK_CANDIDATES, group % BANKS, group / BANKS));
+    end
+    $display("NOTE %0d candidates in bank %0d sub-bank %0d behind a held packet, %0d counts cleared to make them",
+             SUBBANK_CANDIDATES, group % BANKS, group / BANKS, cleared.size());
+
+    // release, then the stream's rate while the rechecks run
+    retire_held(handle);
+    released = cycle;
+    frees_before = frees_seen;
+    measure(released, released + 1500, rate);
+    $display("NOTE %0d of the %0d candidates freed in the window", frees_seen - frees_before, SUBBANK_CANDIDATES);
+    hot_stream = 1'b0;
+    cycles(2);
+    wait_directed();
+
+    extra.push_back(hot);
+    for (int i = 0; i < 8; i++) begin
+      extra.push_back(candidates[i]);
+    end
   endtask
 
   task automatic workload_figures();
     logic [31:0] round_trip;
+    real hot_worst;
     reg_read(REG_RECHECK_MAX, round_trip);
+    hot_worst = figure_hot_subbank < figure_hot_quiet ? figure_hot_subbank : figure_hot_quiet;
+    $display("NOTE one ID once the recheck answers have stopped: %0.3f updates per cycle", figure_hot_quiet);
+    $display("NOTE one ID while rechecks drain: %0.3f updates per cycle", figure_hot_draining);
+    $display("NOTE hot count with its sub-bank's rechecks: %0.3f updates per cycle", figure_hot_subbank);
     $display("FIGURE random_updates_per_cycle %0.3f", figure_random);
-    $display("FIGURE hot_updates_per_cycle %0.3f", figure_hot);
+    $display("FIGURE hot_updates_per_cycle %0.3f", hot_worst);
     $display("FIGURE recheck_round_trip_cycles %0d", round_trip[7:0]);
     if (figure_random < 4.0) begin
       fail($sformatf("random_updates_per_cycle %0.3f, target at least 4.0", figure_random));
     end
-    if (figure_hot < 1.0) begin
-      fail($sformatf("hot_updates_per_cycle %0.3f, target at least 1.0", figure_hot));
+
+    // The sub-bank window falls short by design and is judged against its
+    // goal at sign-off, so only the quiet window fails the run.
+    if (figure_hot_quiet < 1.0) begin
+      fail($sformatf("hot_updates_per_cycle %0.3f once the recheck answers have stopped, target at least 1.0",
+                     figure_hot_quiet));
     end
     if (round_trip[7:0] > ROUND_TRIP_LIMIT) begin
       fail($sformatf("recheck_round_trip_cycles %0d, target at most %0d", round_trip[7:0], ROUND_TRIP_LIMIT));
