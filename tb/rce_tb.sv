@@ -307,6 +307,11 @@ module rce_tb;
   int unsigned frees_seen = 0;
   bit [15:0] last_free_tag[IDS];
 
+  // tag order since the last core reset
+  bit free_order_valid = 1'b0;
+  longint previous_free_tag = 0;
+  logic [31:0] previous_free_data = '0;
+
   // epoch tracking
   bit ep_tracking = 1'b0;
   int ep_seen = 0;
@@ -556,6 +561,17 @@ module rce_tb;
   endtask
 
   task automatic take_free();
+    longint widened;
+    widened = model.widen_tag(s_free_data[29:14]);
+    if (free_order_valid && widened < previous_free_tag) begin
+      fail($sformatf("free tags out of order: ID %0d with tag %0d (full %0d) taken after ID %0d with tag %0d (full %0d)",
+                     s_free_data[13:0], s_free_data[29:14], widened,
+                     previous_free_data[13:0], previous_free_data[29:14], previous_free_tag));
+    end
+    free_order_valid = 1'b1;
+    previous_free_tag = widened;
+    previous_free_data = s_free_data;
+
     void'(model.take_free(s_free_data));
     last_free_tag[s_free_data[13:0]] = s_free_data[29:14];
     frees_seen++;
@@ -687,6 +703,7 @@ module rce_tb;
         end
         tag0_long = 1'b0;
         hold_expected = 1'b0;
+        free_order_valid = 1'b0;
         if (cmd_pending && !cmd_directed) begin
           cmd_pending = 1'b0;
         end
