@@ -17,6 +17,7 @@ include flow/Makefile.partition
 include flow/Makefile.top
 include flow/Makefile.checks
 include flow/Makefile.flat
+include flow/Makefile.eco
 
 # model checks, outside CI
 model:
@@ -87,16 +88,17 @@ signoff:
 	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
 	$(MAKE) top-grt TOP_THREADS=8
 	$(MAKE) top-route top-gds top-views TOP_THREADS=12
-	for level in $(LEVELS); do \
+	$(MAKE) eco-synth eco-route eco-gds eco-views TOP_THREADS=12
+	for level in $(LEVELS) rce_top_eco; do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	status=0; \
-	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final || status=1; \
-	$(MAKE) -k -j2 scan-check CHECK_STAGE=final || status=1; \
-	$(MAKE) -k -j2 flat-timing FLAT_THREADS=4 || status=1; \
+	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k -j2 scan-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k -j2 flat-timing FLAT_THREADS=4 $(ECO_CHECKS) || status=1; \
 	$(MAKE) budget-check || status=1; \
 	$(MAKE) budget-freeze-check || status=1; \
-	$(MAKE) ir-levels || status=1; \
+	$(MAKE) ir-levels $(ECO_CHECKS) || status=1; \
 	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
 	  budget-freeze-fault budget-views-fault budget-views-input-fault ir-levels-fault wells-fault \
 	  CHECK_STAGE=final || status=1; \

@@ -99,6 +99,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge level, the core-ready status and the read data enter hclk
 # through two-flop synchronizers, and the read data is held stable while the
-# acknowledge is high.
+# acknowledge is high. One core period lets a read-data bit arrive as late as
+# the acknowledge, which is loaded one clk edge after it, so this bound alone
+# does not keep the data ahead of the acknowledge. The ECO's constraints
+# (eco/rce_top.func.sdc) bound the read data to half a core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

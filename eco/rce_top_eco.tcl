@@ -1,0 +1,140 @@
+# ECO on the routed top: cmd_ready and free_valid gated by the synchronized
+# core reset
+
+set top_corners {slow fast}
+set top_tree 1
+source $::env(TOP_FLOW)/open.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# core reset copies
+#
+# The gates read the synchronized core reset from the nearest net that
+# carries it, through buffers only, so that no inverting stage flips it.
+set reset_root [$block findNet core_rst_n]
+if {$reset_root eq "NULL"} {
+  error "no net core_rst_n in $::env(STAGE_INPUT)"
+}
+set reset_nets [list $reset_root]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  foreach iterm [[lindex $reset_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend reset_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "core reset: [llength $reset_nets] nets behind buffers from [$reset_root getName]"
+
+proc nearest_reset_net {x y} {
+  global reset_nets
+  set best ""
+  set best_distance 0
+  foreach net $reset_nets {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# gates
+#
+# Fill goes first, since it covers every free site. Each port keeps its
+# net and the gate takes over as its driver, beside the old one.
+remove_fillers
+global_route -start_incremental
+
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set gates {}
+foreach port {cmd_ready free_valid} {
+  set port_net [[$block findBTerm $port] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "$port has no driver in the top"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lassign [nearest_reset_net $x $y] reset_net distance
+
+  set register_net [odb::dbNet_create $block eco_${port}_register]
+  $driver disconnect
+  $driver connect $register_net
+  set gate [odb::dbInst_create $block $gate_master eco_${port}_gate]
+  [$gate findITerm A] connect $register_net
+  [$gate findITerm B] connect $reset_net
+  [$gate findITerm Y] connect $port_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend gates $gate
+  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s %.1f um away" $port $port \
+    [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$reset_net getName] \
+    [ord::dbu_to_microns $distance]]
+}
+global_connect
+
+# Only the gates move: every other cell is locked while they are legalized.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {$inst in $gates || ![$inst isPlaced]} continue
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  puts [format "[$gate getName] at (%.3f, %.3f) um" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# timing on placement estimates for the new nets
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -through [get_pins eco_*_gate/Y] -group_path_count 4 \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_gates_timing.rpt
+report_checks -path_delay min -scenes fast -through [get_pins eco_*_gate/Y] -group_path_count 4 \
+  -fields {slew cap fanout} -digits 1 >> $reports/eco_gates_timing.rpt
+
+# routing
+#
+# As in the final stage's ECO: guides from a whole global route, then every
+# signal wire cleared and routed again, since a route over the routed
+# wires stopped with DRT-1231 in the route stage's ECO.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -verbose {*}$whole_route_options \
+  -congestion_report_file $reports/eco_congestion_whole.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets cleared, guides kept"
+detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
+set rounds 0
+while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 5} {
+  repair_antennas -jumper_only
+  detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
+  incr rounds
+}
+write_db $::env(STAGE_OUTPUT)

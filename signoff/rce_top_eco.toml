@@ -1,0 +1,33 @@
+# Nechako-RCE top level after its ECO: cmd_ready and free_valid gated by the
+# synchronized core reset, and the register read data bounded to half a core
+# period into hclk
+include = ["signoff/rce_top.limits.toml", "signoff/rce_top.bumps.toml", "signoff/rce_top.shared.toml"]
+design = "build/rce_top_eco/source/design.json"
+patience = 4
+
+[files]
+synth = "build/rce_top_eco/synth.v"
+odb = "build/rce_top_eco/final.odb"
+gds = "build/rce_top_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_top.func.sdc", "eco/rce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_top.shift.sdc", "eco/rce_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write", "u_regs.ack_rdata"]
+reason = "request data, held stable from before its level rises until it is answered, and read data, loaded one clk edge before the acknowledge rises and bounded to half a core period from its own clock pin, so that it reaches its synchronizer's first stage ahead of the acknowledge; each bit through rce_sync"
+
+# The routed top before the ECO. Only the two gates are new, and every other
+# cell keeps its place. Fill is taken out and placed again around the gates,
+# and the wires are routed again.
+[frozen]
+start = "build/rce_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["eco_cmd_ready_gate", "eco_free_valid_gate", "FILLER_*"]
+reason = "the ECO adds an AND gate in front of cmd_ready and of free_valid, each reading the synchronized core reset; filler cells are removed so that the gates can be placed, and placed again after them"

@@ -55,7 +55,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Random-ID throughput | at least 4.0 updates a cycle | 4.000 | bench `workload` on RTL, `runs/2026-12-22-bench.rst` |
-| One hot count | at least 1.0 update a cycle | 1.000 | bench `workload` on RTL |
+| One hot count | at least 1.0 update a cycle | 0.917 while 300 candidates of its own sub-bank are rechecked, because the sub-bank's issue stage takes each recheck ahead of its queue head (miss); 1.000 once the rechecks have stopped, 0.992 to 1.000 while rechecks spread over every sub-bank | bench `workload` on RTL, seeds 1 to 4 and 13 (`tb/README.rst`, Known misses) |
 | Recheck round trip | at most 9 cycles | 7 | bench `workload` on RTL (`RECHECK_MAX`) |
 | Throughput and round trip on netlists | as above | met on both partitions' final netlists (the bench's workload inside `gatesim`, every start) | whole runs, `runs/2026-12-22-signoff.rst` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 90% | `signoff run --only mutants` |
@@ -74,6 +74,7 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.355%, VSS 11.538% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
 | Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Port budgets | frozen, and covering flat timing | frozen at 21919f4; 5 of 22 groups not covered by the tenth top with outputs read by edge, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
+| Single rebudget | once, from the first flat timing with extracted parasitics across both levels, then frozen | set twice: from the sixth top's flat timing (e546caa) and again from the seventh's (ff0330e, with the shift mode's minimums at 21919f4), because the sixth's hold figures had been counted from a reference that the constraints do not use; frozen at 21919f4 (miss) | `doc/budgets.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
