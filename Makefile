@@ -59,6 +59,7 @@ floorplan-fault: bank-gpl
 ci: export PARTITION_VIEW_STAGE = placed
 ci:
 	$(MAKE) bench
+	$(MAKE) eco-bench eco-test-fault
 	$(MAKE) -j2 bank-place sweep-place
 	$(MAKE) top-place
 	$(MAKE) floorplan-check

@@ -130,6 +130,10 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make budget-freeze-check` | the partitions' constraints against the frozen port budgets (`constraints/port_budgets.frozen`) |
 | `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `budget-views-fault`, `budget-views-input-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
 | `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one and failing at the end (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
+| `make eco-source`, `eco-synth` | the ECO's copy of the sources with `eco/reset_gate.patch` applied, and its synthesis netlist |
+| `make eco-route`, `eco-gds`, `eco-views` | the ECO on the top's routed database (`eco/rce_top_eco.tcl`, then the top's final stage), its GDS and hand-off views |
+| `make eco-bench` | `signoff run --only lock,design,bench,coverage,mutants` of the ECO's configuration, on the patched sources |
+| `make eco-test-fault` | the ECO's directed reset test on the frozen RTL, which it must fail |
 | `make model` | both Murphi models, outside CI |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
