@@ -7,15 +7,36 @@ source $::env(TOP_FLOW)/open.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
+file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # core reset copies
 #
-# The gates read the synchronized core reset from the nearest net that
-# carries it, through buffers only, so that no inverting stage flips it.
-set reset_root [$block findNet core_rst_n]
-if {$reset_root eq "NULL"} {
-  error "no net core_rst_n in $::env(STAGE_INPUT)"
+# Synthesis keeps no net named core_rst_n, so we start from the D pin of
+# release_delay[0], which loads it alone, and take every net joined to its
+# driver through buffers only, so that no inverting stage flips it.
+set anchor ""
+foreach inst [$block getInsts] {
+  if {[string first {release_delay[0]} [string map {\\ {}} [$inst getName]]] == 0} {
+    set anchor $inst
+  }
+}
+if {$anchor eq ""} {
+  error "no register release_delay\[0\] in $::env(STAGE_INPUT)"
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set reset_root [[$anchor findITerm D] getNet]
+while {1} {
+  set driver [driver_of $reset_root]
+  if {$driver eq "" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} break
+  set reset_root [[[$driver getInst] findITerm A] getNet]
 }
 set reset_nets [list $reset_root]
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
@@ -23,14 +44,12 @@ for {set index 0} {$index < [llength $reset_nets]} {incr index} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUFx* [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend reset_nets [$output getNet]
-      }
-    }
+    lappend reset_nets [[$inst findITerm Y] getNet]
   }
 }
-puts "core reset: [llength $reset_nets] nets behind buffers from [$reset_root getName]"
+set root_driver [driver_of $reset_root]
+puts "core reset: [llength $reset_nets] nets behind buffers from [$reset_root getName],\
+  driven by [[$root_driver getInst] getName] ([[[$root_driver getInst] getMaster] getName])"
 
 proc nearest_reset_net {x y} {
   global reset_nets
@@ -60,12 +79,7 @@ set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set gates {}
 foreach port {cmd_ready free_valid} {
   set port_net [[$block findBTerm $port] getNet]
-  set driver ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [driver_of $port_net]
   if {$driver eq ""} {
     error "$port has no driver in the top"
   }
