@@ -51,7 +51,7 @@ set root_driver [driver_of $reset_root]
 puts "core reset: [llength $reset_nets] nets behind buffers from [$reset_root getName],\
   driven by [[$root_driver getInst] getName] ([[[$root_driver getInst] getMaster] getName])"
 
-proc nearest_reset_net {x y} {
+proc nearest_reset_pin {x y} {
   global reset_nets
   set best ""
   set best_distance 0
@@ -60,12 +60,12 @@ proc nearest_reset_net {x y} {
       lassign [[$iterm getInst] getLocation] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best [list $net $pin_x $pin_y]
         set best_distance $distance
       }
     }
   }
-  return [list $best $best_distance]
+  return [list {*}$best $best_distance]
 }
 
 # gates
@@ -76,6 +76,7 @@ remove_fillers
 global_route -start_incremental
 
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set gates {}
 foreach port {cmd_ready free_valid} {
   set port_net [[$block findBTerm $port] getNet]
@@ -84,7 +85,20 @@ foreach port {cmd_ready free_valid} {
     error "$port has no driver in the top"
   }
   lassign [[$driver getInst] getLocation] x y
-  lassign [nearest_reset_net $x $y] reset_net distance
+  lassign [nearest_reset_pin $x $y] reset_net tap_x tap_y distance
+
+  # A far tap gets a buffer of its own beside the reset pin, so that the
+  # long branch loads neither the reset net nor its slew.
+  if {$distance > [ord::microns_to_dbu 40]} {
+    set buffer [odb::dbInst_create $block $buffer_master eco_${port}_reset_buffer]
+    set branch [odb::dbNet_create $block eco_${port}_reset]
+    [$buffer findITerm A] connect $reset_net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    lappend gates $buffer
+    set reset_net $branch
+  }
 
   set register_net [odb::dbNet_create $block eco_${port}_register]
   $driver disconnect
@@ -96,7 +110,7 @@ foreach port {cmd_ready free_valid} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   lappend gates $gate
-  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s %.1f um away" $port $port \
+  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s, tap %.1f um away" $port $port \
     [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$reset_net getName] \
     [ord::dbu_to_microns $distance]]
 }
