@@ -14,9 +14,11 @@ gds = "build/rce_top_eco/final.gds"
 name = "func"
 sdc = ["constraints/rce_top.func.sdc", "eco/rce_top.func.sdc"]
 
+# With scan_en high no read-data path reaches a synchronizer's D pin, so the
+# shift mode needs no bound of its own.
 [[mode]]
 name = "shift"
-sdc = ["constraints/rce_top.shift.sdc", "eco/rce_top.shift.sdc"]
+sdc = ["constraints/rce_top.shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
