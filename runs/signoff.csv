@@ -1,5 +1,5 @@
 name,figure,value
-rce_bank,bench_hot_updates_per_cycle,1
+rce_bank,bench_hot_updates_per_cycle,0.917
 rce_bank,bench_random_updates_per_cycle,4
 rce_bank,bench_recheck_round_trip_cycles,7
 rce_bank,cell_area_um2,3756.65
@@ -9,12 +9,12 @@ rce_bank,excepted_endpoints,0
 rce_bank,exceptions,2
 rce_bank,hold_slack_ns,0.008006
 rce_bank,period_ns,1.176
-rce_bank,power_mw,57.4273
+rce_bank,power_mw,56.9196
 rce_bank,setup_slack_ns,0.062184
 rce_bank,synth_cells,22858
 rce_bank,timed_endpoints,18204
 rce_bank,wire_length_um,146277
-rce_sweep,bench_hot_updates_per_cycle,1
+rce_sweep,bench_hot_updates_per_cycle,0.917
 rce_sweep,bench_random_updates_per_cycle,4
 rce_sweep,bench_recheck_round_trip_cycles,7
 rce_sweep,cell_area_um2,3668.3
@@ -24,7 +24,7 @@ rce_sweep,excepted_endpoints,0
 rce_sweep,exceptions,2
 rce_sweep,hold_slack_ns,0.011966
 rce_sweep,period_ns,1.176
-rce_sweep,power_mw,17.1009
+rce_sweep,power_mw,17.0672
 rce_sweep,setup_slack_ns,0.080784
 rce_sweep,synth_cells,20136
 rce_sweep,timed_endpoints,17788
