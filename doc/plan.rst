@@ -495,6 +495,20 @@ Coverage (90% of lines and branches) and the mutant bars (85% of all
 mutants, 70% of control mutants) are met at every level, and the landing
 checks run coverage and mutants at every level.
 
+The top carries one ECO. ``cmd_ready`` and ``free_valid`` each pass an AND
+gate with the synchronized core reset, so that neither port takes a transfer
+at the first ``clk`` edge of a core reset, and the register read data is
+bounded to half a core period into its ``hclk`` synchronizer
+(``eco/rce_top.func.sdc``), so that every bit reaches the first stage ahead of
+the acknowledge. The patch ``eco/reset_gate.patch`` changes
+``rce_cmd_ingress`` and ``rce_free_buffer`` and adds a directed test to the
+``core_reset`` run. ``eco/rce_top_eco.tcl`` places the gates, and a buffer
+for a reset tap far from its gate, on the routed top with every other cell
+locked, and the top's final stage then runs on the result.
+``signoff/rce_top_eco.toml`` judges it against the same limits, with a
+``[frozen]`` table that holds the routed top's ports, pins, outline, clock
+tree, placement and logic apart from the new cells and the fill.
+
 Verification
 ------------
 
