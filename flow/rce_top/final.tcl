@@ -77,6 +77,14 @@ for {set round 0} {1} {incr round} {
     break
   }
   pin_access
+  # From the second round on, the session's global routes are the last
+  # round's, which its antenna jumpers and reroute have left behind, and on
+  # the eleventh top repair_design stopped on one of them (RSZ-0074, a net
+  # routed to 1 of its 3 loads). A whole global route gives the repair the
+  # routes of the present netlist.
+  if {$round > 0} {
+    global_route -congestion_iterations 50 {*}$whole_route_options
+  }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   # Buffer removal is left out: on the second top its move crashed the
