@@ -77,15 +77,12 @@ for {set round 0} {1} {incr round} {
     break
   }
   pin_access
-  # From the second round on, the session's global routes are the last
-  # round's, which its antenna jumpers and reroute have left behind, and on
-  # the eleventh top repair_design stopped on one of them (RSZ-0074, a net
-  # routed to 1 of its 3 loads). A whole global route gives the repair the
-  # routes of the present netlist.
-  if {$round > 0} {
-    global_route -congestion_iterations 50 {*}$whole_route_options
-  }
   global_route -start_incremental
+  # Repair estimates the wires it changes from placement in every round. In
+  # a second round it had taken the first round's global routes, and on the
+  # eleventh top it stopped on one of them (RSZ-0074, a net routed to 1 of
+  # its 3 loads).
+  estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   # Buffer removal is left out: on the second top its move crashed the
   # session (a segmentation fault in the slack estimate after removal).
