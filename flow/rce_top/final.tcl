@@ -76,6 +76,29 @@ for {set round 0} {1} {incr round} {
     puts "ECO: $eco_rounds rounds done and the routed wires still miss; the final reports give the figures"
     break
   }
+
+  # Repair works from estimates and can leave a pin just over the slew
+  # limit on the extracted wires (the eleventh top: _20347_/Y at 320.56 ps
+  # after a round), so the driver of each such pin first takes the next
+  # drive strength of its cell.
+  tee -variable slew_report {report_check_types -max_slew -violators}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master_name -> family drive suffix flavour]} continue
+    foreach size {2 3 4 5 6 8 10 11 12 13 16} {
+      if {$size <= $drive} continue
+      set larger [[ord::get_db] findMaster ${family}x$size$suffix$flavour]
+      if {$larger ne "NULL"} {
+        $inst swapMaster $larger
+        puts "ECO: $inst_name from $master_name to [$larger getName] for its slew"
+        break
+      }
+    }
+  }
+
   pin_access
   global_route -start_incremental
   # Repair estimates the wires it changes from placement in every round. In
