@@ -101,12 +101,13 @@ for {set round 0} {1} {incr round} {
 
   pin_access
   global_route -start_incremental
-  # Repair estimates the wires it changes from placement in every round. In
-  # a second round it had taken the first round's global routes, and on the
-  # eleventh top it stopped on one of them (RSZ-0074, a net routed to 1 of
-  # its 3 loads).
-  estimate_parasitics -placement
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # On the eleventh top repair_design stopped on a net whose global route
+  # missed a load (RSZ-0074: in the second round, and in the first once
+  # placement estimates were asked for), so a stop is reported and the
+  # round goes on with the drivers sized above.
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    puts "ECO: repair_design stopped: $message"
+  }
   # Buffer removal is left out: on the second top its move crashed the
   # session (a segmentation fault in the slack estimate after removal).
   repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
