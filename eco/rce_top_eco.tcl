@@ -51,21 +51,22 @@ set root_driver [driver_of $reset_root]
 puts "core reset: [llength $reset_nets] nets behind buffers from [$reset_root getName],\
   driven by [[$root_driver getInst] getName] ([[[$root_driver getInst] getMaster] getName])"
 
-proc nearest_reset_pin {x y} {
-  global reset_nets
+# the placed standard cell nearest a point, which marks a region where
+# rows are free
+proc nearest_cell {x y} {
+  global block
   set best ""
   set best_distance 0
-  foreach net $reset_nets {
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [list $net $pin_x $pin_y]
-        set best_distance $distance
-      }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $cell_x $cell_y]
+      set best_distance $distance
     }
   }
-  return [list {*}$best $best_distance]
+  return $best
 }
 
 # gates
@@ -85,20 +86,28 @@ foreach port {cmd_ready free_valid} {
     error "$port has no driver in the top"
   }
   lassign [[$driver getInst] getLocation] x y
-  lassign [nearest_reset_pin $x $y] reset_net tap_x tap_y distance
-
-  # A far tap gets a buffer of its own beside the reset pin, so that the
-  # long branch loads neither the reset net nor its slew.
-  if {$distance > [ord::microns_to_dbu 40]} {
-    set buffer [odb::dbInst_create $block $buffer_master eco_${port}_reset_buffer]
-    set branch [odb::dbNet_create $block eco_${port}_reset]
+  # The reset reaches the top's far registers through a deep buffer tree
+  # (on the eleventh top its last buffer before cmd_ready's gate switched
+  # at 1148.6 ps, where the port was required at 1147.5 ps). Each gate
+  # takes it at the tree's root instead, through buffers of its own about
+  # 60 um apart, each placed by the cell nearest its point on the way.
+  set reset_net $reset_root
+  lassign [[$root_driver getInst] getLocation] tap_x tap_y
+  set span [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set stages [expr {max(1, int(ceil($span / double([ord::microns_to_dbu 60]))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master eco_${port}_reset_buffer$stage]
+    set branch [odb::dbNet_create $block eco_${port}_reset$stage]
     [$buffer findITerm A] connect $reset_net
     [$buffer findITerm Y] connect $branch
-    $buffer setLocation $tap_x $tap_y
+    set fraction [expr {($stage - 0.5) / $stages}]
+    $buffer setLocation {*}[nearest_cell [expr {int($tap_x + ($x - $tap_x) * $fraction)}] \
+      [expr {int($tap_y + ($y - $tap_y) * $fraction)}]]
     $buffer setPlacementStatus PLACED
     lappend gates $buffer
     set reset_net $branch
   }
+  set distance $span
 
   set register_net [odb::dbNet_create $block eco_${port}_register]
   $driver disconnect
@@ -110,7 +119,7 @@ foreach port {cmd_ready free_valid} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   lappend gates $gate
-  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s, tap %.1f um away" $port $port \
+  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s, %.1f um from the reset's root" $port $port \
     [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$reset_net getName] \
     [ord::dbu_to_microns $distance]]
 }

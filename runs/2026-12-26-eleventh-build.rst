@@ -116,3 +116,54 @@ stage's database:
 Why ``repair_design`` stops after the drivers are swapped, and why the
 routes it reads miss loads, was not looked into; it is a weakness of the
 stage. The final stage, not the route stage, ran again each time.
+
+With the stage as it now stands (``logs/final.log``):
+
+.. code-block:: text
+
+   ECO check 0: setup on the routed wires 11.5 ps, 3 pins over the slew limit
+   ECO check 1: setup on the routed wires 11.1 ps, 1 pins over the slew limit
+   ECO: _20352_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+   ECO check 2: setup on the routed wires 11.1 ps, 0 pins over the slew limit
+
+Final (``final_summary.txt``): setup +11.1 ps (SS), TNS 0, hold +8.3 ps
+(FF), +16.7 ps (SS), 21,662 cells of the top; GDS and views written. The
+layout picture is ``rce_top_routed.png``. No whole run, flat timing or own
+check was run on this top.
+
+The ECO
+-------
+
+``make eco-route TOP_THREADS=12`` started on this top's final database and
+was stopped once its report of the new paths (``reports/eco_gates_timing.rpt``,
+placement estimates for the new nets) showed the reset too late at the
+ports:
+
+.. code-block:: text
+
+   u_core_reset.stable -> cmd_ready    -206.9  (reset tree: place1785/Y at 1148.6 ps,
+                                                 the port required at 1147.5 ps)
+   u_core_reset.stable -> free_valid    -26.3
+   u_ingress.cmd_ready -> cmd_ready     +155.9
+   u_free.free_valid   -> free_valid    +135.0
+
+The synchronized reset reaches the far registers through a deep buffer
+tree, since its own paths have a whole cycle. The script now takes the
+reset at the tree's root (``_20404_``, an ``INVx8`` at 834 ps) and carries
+it to each gate through BUFx4 stages about 60 um apart. Tried up to
+placement on the same database in a scratch session: ``cmd_ready``
++20.9 ps, ``free_valid`` -29.4 ps (four stages over 193.7 um, each 81 to
+96 ps; two of them placed by cells near y = 70 um, off the straight line).
+Fewer, stronger stages, or a tap before the inverter, are next; the ECO
+was not routed and its configuration had no run.
+
+Function checks of the ECO (``make eco-bench THREADS=2``): lock, design,
+bench, coverage and mutants pass on the patched sources; ``make
+eco-test-fault`` sees the directed test fail on the frozen RTL.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of e791970 with an empty HOME passed in
+37 minutes, beside the top's routing; it now runs the ECO's function checks
+and its fault target.

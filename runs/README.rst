@@ -471,6 +471,46 @@ counts are empty where the run stopped before routing.
      - 0 (drc pass)
      - 21,675 of its own
      - ``2026-12-25-tenth-top.rst``
+   * - partitions, eleventh build (new machine), whole runs (SIGNOFF PASS)
+     - ``rce_bank``, ``rce_sweep``
+     - whole run
+     - +62.2, +80.8
+     - 0
+     - +8.0, +12.0 (FF)
+     - 0
+     - 0 (drc pass)
+     - 26,778, 24,070
+     - ``2026-12-26-eleventh-build.rst``
+   * - top, eleventh build, to global route
+     - ``rce_top``
+     - global route
+     - -9.3
+     - -9.3
+     - 0.0 (FF), +18.0 (SS)
+     - 0
+     -
+     - 21,623 of its own
+     - ``2026-12-26-eleventh-build.rst``
+   * - top, eleventh build, final stage stopped in its second round (RSZ-0074)
+     - ``rce_top``
+     - final (stopped)
+     - +10.8 (routed, round 1)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - ``2026-12-26-eleventh-build.rst``
+   * - top, eleventh build, final stage as it now stands (two rounds, drivers sized for slew), GDS and views
+     - ``rce_top``
+     - final, GDS, views
+     - +11.1
+     - 0
+     - +8.3 (FF), +16.7 (SS)
+     - 0
+     - 0
+     - 21,662 of its own
+     - ``2026-12-26-eleventh-build.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -10,42 +10,51 @@ hardened bank partitions and a sweep partition, 35 SRAM macros and about
 
 ![The top level after placement: four banks in the corners, the top's logic and the sweep in the spine](runs/rce_top_placed.png)
 
-**Status: not signed off.** Every level has been built from an empty
-build folder at commit 42066d0 and later (`runs/2026-12-23-fourth-top.rst`).
-The latest top is the tenth (`runs/2026-12-25-tenth-top.rst`), routed on
-the ninth build's partitions (`runs/2026-12-25-ninth-build.rst`), whose
-whole runs both end SIGNOFF PASS (bank setup +62.2 ps, hold +8.0 ps; sweep
-+80.8 ps, +12.0 ps). The tenth top's final stage ran its ECO loop for one
-round (setup -2.5 ps on the routed wires before it) and ends at setup
-+15.6 ps (SS) and hold +10.1 ps (FF) with no DRC marker from the router
-and no pin over the slew limit; flat timing across both levels passes in
-both modes at SS and FF (func SS setup +25.5 ps, func FF hold +9.8 ps).
-The tenth top's whole run with the present pending list (signoff 1.6d)
-ends SIGNOFF OPEN: every group passes, drc among them, except `ir` and
-`lvs`, which stay OPEN on their `tool:` rows (setup +14.7 ps, hold
-+9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`). Its first
-whole run had ended SIGNOFF FAIL only on a stale pending row, since
-removed. `.ci/run` passed at 9490c09 in a fresh clone (33 minutes).
-The two checks that cannot serve this design as it stands (the `tool:`
-rows in `signoff/pending`, retried on the tenth top) are these: `ir` puts each partition's power
-on one node at its centre, and `lvs` counts only the top cell's own taps
-for its n-wells. `make ir-levels` and `make wells-check` stand in for them;
-the first fails on the same one-node loads, the second passes. The port
-budgets are frozen at commit 21919f4 (`constraints/port_budgets.frozen`,
-kept by `make budget-freeze-check` in CI); `make budget-check` finds the
-tenth top over its share on 5 of the 22 groups, with outputs read by edge
-(4 as first read; the eighth: 11), since the top is timed on the
-partitions' real views. A top timed on views made from the budgets
-(`TOP_VIEW_BASIS=budget`), built to global route, missed its shares by up
-to 60.3 ps, on clock skew between its partition-facing registers and the
-partitions and on hold buffers in narrow output windows; tapping each
-partition to the mean of those registers made it worse. Those views held
-inputs 35 ps too tight and read slow outputs about 60 ps late; mended, a
-top on them reached global route at setup -21.0 ps with its partition
-crossings within 8.8 ps of their shares. The views still read the
-partitions' latency as one midway figure (pending `port_budgets`,
-`doc/budgets.rst`). The RTL is frozen at commit
-c77ee73. Figures name their run.
+**Status: not signed off.** The RTL is frozen at commit c77ee73, and the
+shipped top is the frozen top with one ECO (`eco/`, `doc/plan.rst`, RTL
+freeze): `cmd_ready` and `free_valid` are gated by the synchronized core
+reset, so that neither port takes a transfer at the first `clk` edge of a
+core reset, and the register read data is bounded to half a core period
+into its `hclk` synchronizer. Its RTL and test change is
+`eco/reset_gate.patch`, which `make` applies to a copy of the sources; its
+function checks pass (`make eco-bench`: bench, coverage and mutants) and
+its directed test fails on the frozen RTL (`make eco-test-fault`).
+
+Every level was built again from the committed files on this machine
+(`runs/2026-12-26-eleventh-build.rst`). Both partitions end SIGNOFF PASS
+(bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps).
+The frozen top was built again through routing on the same committed
+inputs. Its stages up to global routing repeated the tenth top's figures
+except global routing itself (setup -9.3 ps, the tenth -62.6 ps), and its
+final stage reached a second ECO round for the first time, where
+`repair_design` stopped (RSZ-0074). The final stage now sizes up the
+driver of each pin that the extracted wires put over the slew limit and
+goes on past such a stop (`runs/2026-12-26-eleventh-build.rst`).
+It ends at setup +11.1 ps (SS), hold +8.3 ps (FF) and +16.7 ps (SS), with no
+pin over the slew limit after two rounds, and has its GDS and views. The
+ECO has not been laid out on it yet. Tried on its routed database, the
+reset reached `cmd_ready` 206.9 ps late through the reset tree; with the
+gates now fed from the tree's root through buffers of their own,
+`free_valid` still misses by 29.4 ps on placement estimates (`cmd_ready` +20.9 ps). The ECO's configuration
+(`signoff/rce_top_eco.toml`) has had no whole run, so the shipped top has
+no sign-off verdict. The last whole top run is the tenth
+top's, before the ECO and on a machine since replaced: SIGNOFF OPEN, with
+every group passing except `ir` and `lvs` on their `tool:` rows (setup
++14.7 ps, hold +9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`).
+`.ci/run` passed at e791970 in a fresh clone (37 minutes); the later
+commits change the final stage, which CI does not run, and documents.
+
+What stays open: `signoff/pending` lists each miss with its figure. The
+`ir` and `lvs` checks cannot serve this design as it stands (`tool:`
+rows): `ir` puts each partition's power on one node at its centre, and
+`lvs` counts only the top cell's own taps for its n-wells. `make
+ir-levels` and `make wells-check` stand in for them; on the tenth top the
+first failed on the same one-node loads and the second passed. The port
+budgets, frozen at commit 21919f4, were set twice rather than once, and
+the tenth top was over its share on 5 of the 22 groups (`doc/budgets.rst`).
+One count updated every cycle reaches 0.917 updates a cycle while the
+candidates of its own sub-bank are rechecked, against a target of 1.0
+(`tb/README.rst`, Known misses). Figures name their run.
 
 ## Targets and results
 
@@ -75,8 +84,8 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Port budgets | frozen, and covering flat timing | frozen at 21919f4; 5 of 22 groups not covered by the tenth top with outputs read by edge, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
 | Single rebudget | once, from the first flat timing with extracted parasitics across both levels, then frozen | set twice: from the sixth top's flat timing (e546caa) and again from the seventh's (ff0330e, with the shift mode's minimums at 21919f4), because the sixth's hold figures had been counted from a reference that the constraints do not use; frozen at 21919f4 (miss) | `doc/budgets.rst` |
-| Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
-| Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth build's whole runs, `runs/2026-12-25-ninth-build.rst` |
+| Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth and eleventh builds' whole runs, `runs/2026-12-26-eleventh-build.rst` |
+| Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth and eleventh builds' whole runs, `runs/2026-12-26-eleventh-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
 | Top setup and hold, extracted | not negative | setup +14.7 ps (SS), hold +9.8 ps (FF; partitions by their views) | tenth top's whole runs (the second: SIGNOFF OPEN), `runs/2026-12-25-tenth-top.rst` |
 | Top port skew | 5% of the period | 34.4 ps | tenth top's whole run |
@@ -84,6 +93,8 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Top slew, SS | at most 0.32 ns | no pin over on the tenth top (the eighth's one pin, `_20347_/Y` 0.3338 ns, is gone) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
 | Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth, the seventh and the tenth |
 | Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the tenth top's last |
+| No transfer while in reset | no port takes a transfer while the logic behind it is in reset | met on the patched RTL: six core resets with `rst_n` falling 100 to 500 ps after an edge, a command offered and a free wanted, transfer neither at the next edge; the frozen RTL takes both at that edge | `make eco-bench` (`core_reset`), `make eco-test-fault` |
+| Register read data ahead of its acknowledge | every bit at the synchronizer before the acknowledge | bounded to 588 ps (half a core period) from its own clock pin, functional mode; 80.3 ps on the eleventh top at placement (ideal wires, a scratch probe); not yet timed on a routed top with the ECO | `eco/rce_top.func.sdc` |
 
 ## Layout of the repository
 
