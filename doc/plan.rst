@@ -502,9 +502,10 @@ bounded to half a core period into its ``hclk`` synchronizer
 (``eco/rce_top.func.sdc``), so that every bit reaches the first stage ahead of
 the acknowledge. The patch ``eco/reset_gate.patch`` changes
 ``rce_cmd_ingress`` and ``rce_free_buffer`` and adds a directed test to the
-``core_reset`` run. ``eco/rce_top_eco.tcl`` places the gates, and a buffer
-for a reset tap far from its gate, on the routed top with every other cell
-locked, and the top's final stage then runs on the result.
+``core_reset`` run. ``eco/rce_top_eco.tcl`` places the gates, and the buffers
+that carry the reset to them from the root of its tree, on the routed top
+with every other cell locked, and the top's final stage then runs on the
+result.
 ``signoff/rce_top_eco.toml`` judges it against the same limits, with a
 ``[frozen]`` table that holds the routed top's ports, pins, outline, clock
 tree, placement and logic apart from the new cells and the fill.
