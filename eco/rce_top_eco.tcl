@@ -76,8 +76,8 @@ proc nearest_cell {x y} {
 remove_fillers
 global_route -start_incremental
 
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set gates {}
 foreach port {cmd_ready free_valid} {
   set port_net [[$block findBTerm $port] getNet]
@@ -89,12 +89,14 @@ foreach port {cmd_ready free_valid} {
   # The reset reaches the top's far registers through a deep buffer tree
   # (on the eleventh top its last buffer before cmd_ready's gate switched
   # at 1148.6 ps, where the port was required at 1147.5 ps). Each gate
-  # takes it at the tree's root instead, through buffers of its own about
-  # 60 um apart, each placed by the cell nearest its point on the way.
+  # takes it at the tree's root instead, through LVT buffers of its own
+  # about 90 um apart, each placed by the cell nearest its point on the way
+  # (RVT BUFx4 stages 60 um apart took 81 to 96 ps each, and free_valid
+  # missed by 29.4 ps on placement estimates).
   set reset_net $reset_root
   lassign [[$root_driver getInst] getLocation] tap_x tap_y
   set span [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-  set stages [expr {max(1, int(ceil($span / double([ord::microns_to_dbu 60]))))}]
+  set stages [expr {max(1, int(ceil($span / double([ord::microns_to_dbu 90]))))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $buffer_master eco_${port}_reset_buffer$stage]
     set branch [odb::dbNet_create $block eco_${port}_reset$stage]
