@@ -72,7 +72,9 @@ proc nearest_cell {x y} {
 # gates
 #
 # Fill goes first, since it covers every free site. Each port keeps its
-# net and the gate takes over as its driver, beside the old one.
+# output buffer, and the gate goes in ahead of it, beside it: a gate that
+# drives the port itself leaves logic at the port with no buffer between
+# (electrical port_buffers failed so on the first routed ECO).
 remove_fillers
 global_route -start_incremental
 
@@ -85,7 +87,11 @@ foreach port {cmd_ready free_valid} {
   if {$driver eq ""} {
     error "$port has no driver in the top"
   }
-  lassign [[$driver getInst] getLocation] x y
+  set output_buffer [$driver getInst]
+  if {![string match BUF* [[$output_buffer getMaster] getName]]} {
+    error "$port is driven by [$output_buffer getName] ([[$output_buffer getMaster] getName]), not by a buffer"
+  }
+  lassign [$output_buffer getLocation] x y
   # The reset reaches the top's far registers through a deep buffer tree
   # (on the eleventh top its last buffer before cmd_ready's gate switched
   # at 1148.6 ps, where the port was required at 1147.5 ps). Each gate
@@ -111,18 +117,20 @@ foreach port {cmd_ready free_valid} {
   }
   set distance $span
 
-  set register_net [odb::dbNet_create $block eco_${port}_register]
-  $driver disconnect
-  $driver connect $register_net
+  set buffer_input [$output_buffer findITerm A]
+  set register_net [$buffer_input getNet]
+  set gated_net [odb::dbNet_create $block eco_${port}_gated]
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
   set gate [odb::dbInst_create $block $gate_master eco_${port}_gate]
   [$gate findITerm A] connect $register_net
   [$gate findITerm B] connect $reset_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   lappend gates $gate
-  puts [format "%s: gate eco_%s_gate after %s (%s), reset from %s, %.1f um from the reset's root" $port $port \
-    [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$reset_net getName] \
+  puts [format "%s: gate eco_%s_gate ahead of %s (%s), reset from %s, %.1f um from the reset's root" $port $port \
+    [$output_buffer getName] [[$output_buffer getMaster] getName] [$reset_net getName] \
     [ord::dbu_to_microns $distance]]
 }
 global_connect

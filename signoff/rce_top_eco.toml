@@ -26,10 +26,11 @@ from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write", "u_regs.ack_rdat
 reason = "request data, held stable from before its level rises until it is answered, and read data, loaded one clk edge before the acknowledge rises and bounded to half a core period from its own clock pin, so that it reaches its synchronizer's first stage ahead of the acknowledge; each bit through rce_sync"
 
 # The routed top before the ECO. Only the gates and their reset buffers are new,
-# and every other cell keeps its place. Fill is taken out and placed again
-# around them, and the wires are routed again.
+# and every other cell keeps its place; fill is taken out and placed again
+# around them, and the wires are routed again. The logic check names the two
+# ports whose logic the gates change.
 [frozen]
 start = "build/rce_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["eco_*", "FILLER_*"]
-reason = "the ECO adds an AND gate in front of cmd_ready and of free_valid, each reading the synchronized core reset, and buffers that carry that reset to each gate from the root of its tree; filler cells are removed so that the gates can be placed, and placed again after them"
+except = ["cmd_ready", "free_valid"]
+reason = "the ECO puts an AND gate ahead of the output buffer of cmd_ready and of free_valid, each reading the synchronized core reset, which buffers of the ECO carry to each gate from the root of its tree; so each port's logic now also depends on that reset"
