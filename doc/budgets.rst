@@ -1711,6 +1711,18 @@ drives both the inverter to ``u_sweep/fre_credit`` and a ``BUFx6f`` about
 slew. The top's stages time it on the sweep's real view, where it has
 778 ps of slack, so no repair touches it.
 
+Budgets against the ECO top's flat timing
+-----------------------------------------
+
+The ECO top (``runs/2026-12-26-eco.rst``: the eleventh build's routed top
+with the ECO of ``eco/``) leaves 4 of the 22 groups uncovered, outputs read
+by edge: the bank's ``clear`` output (hold -4.4 ps), the sweep's ``ep``
+output (hold -5.1 ps), its ``fre`` input (setup -27.9 ps) and its ``reg``
+output (hold -4.3 ps). The sweep's ``evt`` input, short on the tenth top, is
+covered. The ECO adds two loads on the root of the core reset's tree and
+reroutes every wire; how much of the change it made, and how much the
+eleventh build's tree and repair made, was not measured.
+
 The freeze
 ----------
 

@@ -471,7 +471,7 @@ the budgets of commit 21919f4 are frozen: ``constraints/port_budgets.frozen``
 holds them and ``make budget-freeze-check``, in CI, fails when the
 partitions' constraints differ from it. The groups that a top leaves
 uncovered stay open as its misses against its share (pending
-``port_budgets``; the tenth top: 5 of 22, with outputs read by edge). The
+``port_budgets``; the ECO top: 4 of 22, with outputs read by edge). The
 top can be timed against its shares on partition views made from the
 budgets (``TOP_VIEW_BASIS=budget``); the first such top, to global route,
 missed them by up to 60.3 ps, and tapping each partition to the mean of
@@ -502,8 +502,10 @@ bounded to half a core period into its ``hclk`` synchronizer
 (``eco/rce_top.func.sdc``), so that every bit reaches the first stage ahead of
 the acknowledge. The patch ``eco/reset_gate.patch`` changes
 ``rce_cmd_ingress`` and ``rce_free_buffer`` and adds a directed test to the
-``core_reset`` run. ``eco/rce_top_eco.tcl`` places the gates, and the buffers
-that carry the reset to them from the root of its tree, on the routed top
+``core_reset`` run. ``eco/rce_top_eco.tcl`` puts each gate ahead of its
+port's output buffer, takes the reset at the root of its tree (the tree's
+own branches reach the ports too late) and carries it to each gate through
+LVT buffers about 90 um apart. It places the new cells on the routed top
 with every other cell locked, and the top's final stage then runs on the
 result.
 ``signoff/rce_top_eco.toml`` judges it against the same limits, with a

@@ -511,6 +511,26 @@ counts are empty where the run stopped before routing.
      - 0
      - 21,662 of its own
      - ``2026-12-26-eleventh-build.rst``
+   * - top ECO, first routed (gate driving the port; whole run stopped on ``electrical`` and ``frozen``)
+     - ``rce_top_eco``
+     - final, GDS, views
+     - +10.3
+     - 0
+     - +8.4 (FF), +15.4 (SS)
+     - 0
+     - 0
+     - 21,669 of its own
+     - ``2026-12-26-eco.rst``
+   * - top ECO, gate ahead of the output buffer: whole run SIGNOFF OPEN (``ir``, ``lvs`` on ``tool:`` rows, ``goals``), flat timing passes
+     - ``rce_top_eco``
+     - final, GDS, views, whole run
+     - +17.1 (whole run +16.9)
+     - 0
+     - +8.5 (FF), +15.8 (SS); whole run +7.4 (FF)
+     - 0
+     - 0
+     - 21,669 of its own
+     - ``2026-12-26-eco.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -45,3 +45,19 @@ rce_top,setup_slack_ns,0.014746
 rce_top,synth_cells,15765
 rce_top,timed_endpoints,16594
 rce_top,wire_length_um,203589
+rce_top_eco,bench_hot_updates_per_cycle,0.917
+rce_top_eco,bench_random_updates_per_cycle,4
+rce_top_eco,bench_recheck_round_trip_cycles,7
+rce_top_eco,cell_area_um2,3291.73
+rce_top_eco,core_area_um2,72938.7
+rce_top_eco,die_area_um2,72938.7
+rce_top_eco,excepted_endpoints,1674
+rce_top_eco,exceptions,21
+rce_top_eco,hold_slack_ns,0.007434
+rce_top_eco,max_delays_ns,14.264
+rce_top_eco,period_ns,1.176
+rce_top_eco,power_mw,249.414
+rce_top_eco,setup_slack_ns,0.0169
+rce_top_eco,synth_cells,15814
+rce_top_eco,timed_endpoints,16594
+rce_top_eco,wire_length_um,203865

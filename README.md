@@ -22,36 +22,31 @@ its directed test fails on the frozen RTL (`make eco-test-fault`).
 
 Every level was built again from the committed files on this machine
 (`runs/2026-12-26-eleventh-build.rst`). Both partitions end SIGNOFF PASS
-(bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps).
-The frozen top was built again through routing on the same committed
-inputs. Its stages up to global routing repeated the tenth top's figures
-except global routing itself (setup -9.3 ps, the tenth -62.6 ps), and its
-final stage reached a second ECO round for the first time, where
-`repair_design` stopped (RSZ-0074). The final stage now sizes up the
-driver of each pin that the extracted wires put over the slew limit and
-goes on past such a stop (`runs/2026-12-26-eleventh-build.rst`).
-It ends at setup +11.1 ps (SS), hold +8.3 ps (FF) and +16.7 ps (SS), with no
-pin over the slew limit after two rounds, and has its GDS and views. The
-ECO has not been laid out on it yet. Tried on its routed database, the
-reset reached `cmd_ready` 206.9 ps late through the reset tree; with the
-gates now fed from the tree's root through buffers of their own,
-`free_valid` still misses by 29.4 ps on placement estimates (`cmd_ready` +20.9 ps). The ECO's configuration
-(`signoff/rce_top_eco.toml`) has had no whole run, so the shipped top has
-no sign-off verdict. The last whole top run is the tenth
-top's, before the ECO and on a machine since replaced: SIGNOFF OPEN, with
-every group passing except `ir` and `lvs` on their `tool:` rows (setup
-+14.7 ps, hold +9.8 ps, port skew 34.4 ps; `runs/2026-12-25-tenth-top.rst`).
-`.ci/run` passed at e791970 in a fresh clone (37 minutes); the later
-commits change the final stage, which CI does not run, and documents.
+(bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps). The frozen
+top was routed again on the same committed inputs (setup +11.1 ps, hold
++8.3 ps), and the ECO was laid out on its final database
+(`runs/2026-12-26-eco.rst`): each gate sits ahead of its port's output
+buffer, and the reset reaches it from its tree's root through LVT buffers
+of the ECO's own. The ECO top ends at setup +17.1 ps (SS), hold +8.5 ps (FF)
+and +15.8 ps (SS), with no pin over the slew limit. Its whole run
+(`signoff/rce_top_eco.toml`) ends SIGNOFF OPEN: every group passes,
+`frozen` included (7 cells added, 1 resized, none moved), except `ir` and
+`lvs` on their `tool:` rows and `goals` on the hot-count miss (setup
++16.9 ps, hold +7.4 ps, port skew 34.9 ps). Flat timing across both levels
+passes in both modes and at both corners, and the own checks pass except
+`budget-check` and `ir-levels` (below). `.ci/run` passed at bb95b8e in a
+fresh clone (37 minutes); the later commits change documents and run
+records only.
 
 What stays open: `signoff/pending` lists each miss with its figure. The
 `ir` and `lvs` checks cannot serve this design as it stands (`tool:`
 rows): `ir` puts each partition's power on one node at its centre, and
 `lvs` counts only the top cell's own taps for its n-wells. `make
-ir-levels` and `make wells-check` stand in for them; on the tenth top the
-first failed on the same one-node loads and the second passed. The port
+ir-levels` and `make wells-check` stand in for them; on the ECO top the
+first fails on the same one-node loads and the second passes. The port
 budgets, frozen at commit 21919f4, were set twice rather than once, and
-the tenth top was over its share on 5 of the 22 groups (`doc/budgets.rst`).
+the ECO top is over its share on 4 of the 22 groups (`doc/budgets.rst`,
+`runs/2026-12-26-eco.rst`).
 One count updated every cycle reaches 0.917 updates a cycle while the
 candidates of its own sub-bank are rechecked, against a target of 1.0
 (`tb/README.rst`, Known misses). Figures name their run.
@@ -77,24 +72,24 @@ typical-only models, with a 10% derate on them, and on ideal clocks.
 | Bank cells | about 23,000 | 22,866 synthesized, 22,243 placed | `runs/2026-12-22-placement.rst` |
 | Sweep cells | about 19,000 | 20,139 synthesized, 19,676 placed | `runs/2026-12-22-placement.rst` |
 | Top cells of its own | about 12,000 | 15,630 placed | `runs/2026-12-22-placement.rst` |
-| SLVT share | at most 28% at every level | bank 5.4%, sweep 6.7%, top 0% (final databases) | `make slvt-check CHECK_STAGE=final`, `runs/2026-12-25-tenth-top.rst` |
+| SLVT share | at most 28% at every level | bank 5.4%, sweep 6.7%, top 0% (final databases, ECO top) | `make slvt-check CHECK_STAGE=final CHECK_TOP=rce_top_eco`, `runs/2026-12-26-eco.rst` |
 | Starting utilization | bank 54%, sweep 52% | 54.3%, 52.2% placed | `make floorplan-check` |
 | Channels between partitions | at most 12 um | widest 11.2 um | `make floorplan-check` |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.355%, VSS 11.538% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
-| Flat timing across both levels | met in every instance | func SS setup +25.5 ps, func hold +15.2 ps (SS) and +9.8 ps (FF), shift SS/FF hold +37.3/+12.0 ps (pass) | `make flat-timing` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
-| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 5 of 22 groups not covered by the tenth top with outputs read by edge, worst the sweep's `fre` input by 24.7 ps (miss) | `make budget-freeze-check`, `make budget-check` on the tenth top, `runs/2026-12-25-tenth-top.rst` |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% summed | bank 0.676%, sweep 0.296% (ninth build); top's own cells VDD 2.329%, VSS 11.440% (miss, from the check's one-point partition loads) | partitions' whole runs of the ninth build, `runs/2026-12-25-ninth-build.rst`; `make ir-levels` on the ECO top's whole run, `runs/2026-12-26-eco.rst` |
+| Flat timing across both levels | met in every instance | func SS setup +24.0 ps, func hold +15.8 ps (SS) and +7.4 ps (FF), shift SS/FF hold +37.3/+11.6 ps (pass) | `make flat-timing` on the ECO top, `runs/2026-12-26-eco.rst` |
+| Port budgets | frozen, and covering flat timing | frozen at 21919f4; 4 of 22 groups not covered by the ECO top with outputs read by edge, worst the sweep's `fre` input by 27.9 ps (miss) | `make budget-freeze-check`, `make budget-check` on the ECO top, `runs/2026-12-26-eco.rst` |
 | Single rebudget | once, from the first flat timing with extracted parasitics across both levels, then frozen | set twice: from the sixth top's flat timing (e546caa) and again from the seventh's (ff0330e, with the shift mode's minimums at 21919f4), because the sixth's hold figures had been counted from a reference that the constraints do not use; frozen at 21919f4 (miss) | `doc/budgets.rst` |
 | Partition setup, both modes, SS, extracted | not negative | bank +62.2 ps, sweep +80.8 ps | ninth and eleventh builds' whole runs, `runs/2026-12-26-eleventh-build.rst` |
 | Partition hold, both modes, FF, extracted | not negative | bank +8.0 ps, sweep +12.0 ps | ninth and eleventh builds' whole runs, `runs/2026-12-26-eleventh-build.rst` |
 | Port skew at port registers | 5% of the period or 30 ps | bank 22.8 ps, sweep 14.7 ps | ninth build's whole runs (`clocks`), `runs/2026-12-25-ninth-build.rst` |
-| Top setup and hold, extracted | not negative | setup +14.7 ps (SS), hold +9.8 ps (FF; partitions by their views) | tenth top's whole runs (the second: SIGNOFF OPEN), `runs/2026-12-25-tenth-top.rst` |
-| Top port skew | 5% of the period | 34.4 ps | tenth top's whole run |
-| Top clock-pin slew, TT | at most 60 ps | 28.8 ps | tenth top's whole run |
-| Top slew, SS | at most 0.32 ns | no pin over on the tenth top (the eighth's one pin, `_20347_/Y` 0.3338 ns, is gone) | tenth top's whole run, `runs/2026-12-25-tenth-top.rst` |
-| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth, the seventh and the tenth |
-| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the tenth top's last |
-| No transfer while in reset | no port takes a transfer while the logic behind it is in reset | met on the patched RTL: six core resets with `rst_n` falling 100 to 500 ps after an edge, a command offered and a free wanted, transfer neither at the next edge; the frozen RTL takes both at that edge | `make eco-bench` (`core_reset`), `make eco-test-fault` |
-| Register read data ahead of its acknowledge | every bit at the synchronizer before the acknowledge | bounded to 588 ps (half a core period) from its own clock pin, functional mode; 80.3 ps on the eleventh top at placement (ideal wires, a scratch probe); not yet timed on a routed top with the ECO | `eco/rce_top.func.sdc` |
+| Top setup and hold, extracted | not negative | setup +16.9 ps (SS), hold +7.4 ps (FF; partitions by their views) | ECO top's whole run (SIGNOFF OPEN), `runs/2026-12-26-eco.rst` |
+| Top port skew | 5% of the period | 34.9 ps | ECO top's whole run |
+| Top clock-pin slew, TT | at most 60 ps | 28.1 ps | ECO top's whole run |
+| Top slew, SS | at most 0.32 ns | no pin over on the ECO top (its final stage sized `_14622_` up for one) | ECO top's whole run, `runs/2026-12-26-eco.rst` |
+| Mutants caught, top (whole run) | 85%, 70% | 96.7%, 90%; the three survivors cannot be seen at the ports (`tb/README.rst`) | top's first whole run; passed again in the second, the fourth, the fifth, the sixth, the seventh, the tenth and the ECO top's |
+| Throughput and round trip on the top's netlist | as above | met on the final netlist, every start | every top whole run (`gatesim`), the ECO top's last |
+| No transfer while in reset | no port takes a transfer while the logic behind it is in reset | met on the patched RTL and on the ECO top's final netlist: six core resets with `rst_n` falling 100 to 500 ps after an edge, a command offered and a free wanted, transfer neither at the next edge; the frozen RTL takes both at that edge. The reset reaches the gates with +133.0 ps (`cmd_ready`) and +166.5 ps (`free_valid`) of setup slack at SS on the routed wires | `make eco-bench` (`core_reset`), `make eco-test-fault`, the ECO top's whole run (`gatesim`, `equiv`, `rtl`), `runs/2026-12-26-eco.rst` |
+| Register read data ahead of its acknowledge | every bit at the synchronizer before the acknowledge | bounded to 588 ps (half a core period) from its own clock pin, functional mode; the ECO top's worst is 100.4 ps at SS on the routed wires (slack +454.7 ps), and its whole run and flat timing time the bound | `eco/rce_top.func.sdc`, `runs/2026-12-26-eco.rst` |
 
 ## Layout of the repository
 
@@ -146,6 +141,11 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make eco-bench` | `signoff run --only lock,design,bench,coverage,mutants` of the ECO's configuration, on the patched sources |
 | `make eco-test-fault` | the ECO's directed reset test on the frozen RTL, which it must fail |
 | `make model` | both Murphi models, outside CI |
+
+The top's own checks (`floorplan-check` to `ir-levels`) judge the frozen
+top by default; `make signoff` runs them on the ECO top, with
+`CHECK_TOP=rce_top_eco FLAT_SDC_DIR=build/rce_top_eco
+XPROP_RTL=build/rce_top_eco/source/rtl` on make's command line.
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; it is never committed.
