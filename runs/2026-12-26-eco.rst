@@ -150,8 +150,40 @@ VDD 2.329%, VSS 11.440%. Every deliberate fault target (``floorplan-fault``
 to ``wells-fault``, the list of ``make signoff``) failed its check as it
 must, run at 07:32 UTC with ``CHECK_STAGE=final``.
 
+Why the final stage's repair_design stops
+-----------------------------------------
+
+Scratch OpenROAD sessions on the eleventh top's first-round database
+(``final_eco1.odb`` and its SPEF), each reading the SPEF, then
+``pin_access``, ``global_route -start_incremental`` and ``repair_design`` as
+the final stage does (2 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before ``pin_access``
+     - ``repair_design``
+   * - nothing
+     - runs (finds 8 slew violations)
+   * - ``estimate_parasitics -global_routing`` after the incremental start
+     - runs
+   * - ``swapMaster`` of ``_20352_`` (INVx1 to INVx2), as the stage's slew sizing
+     - stops, EST-0104
+   * - ``replace_cell`` of the same cell
+     - stops, EST-0104
+   * - ``swapMaster``, then ``estimate_parasitics -global_routing`` after the incremental start
+     - stops, EST-0104
+   * - ``swapMaster``, then ``estimate_parasitics -placement``
+     - runs, and repairs no net
+
+So any cell change after the SPEF is read leaves the estimator in the state
+that EST-0104 reports, and on placement estimates ``repair_design`` sees
+nothing to repair. The final stage was not changed: a change to it would
+rebuild the frozen top's final stage and the ECO.
+
 CI
 --
 
 ``.ci/run`` in a fresh clone of bb95b8e with an empty HOME passed in
-36 min 35 s, beside the second ECO's routing.
+36 min 35 s, beside the second ECO's routing, and in a fresh clone of
+0315e6f (this record's figures) in 32 min 42 s.
