@@ -49,7 +49,10 @@ the ECO top is over its share on 4 of the 22 groups (`doc/budgets.rst`,
 `runs/2026-12-26-eco.rst`).
 One count updated every cycle reaches 0.917 updates a cycle while the
 candidates of its own sub-bank are rechecked, against a target of 1.0
-(`tb/README.rst`, Known misses). Figures name their run.
+(`tb/README.rst`, Known misses). `ahb_hreadyout` also comes from a register
+with a synchronous reset, so it keeps its value until the first `hclk` edge
+of a fabric reset; it was left so, since AHB managers drive IDLE while
+`hresetn` is low, and no test aims at that edge. Figures name their run.
 
 ## Targets and results
 
