@@ -35,7 +35,7 @@ and +15.8 ps (SS), with no pin over the slew limit. Its whole run
 +16.9 ps, hold +7.4 ps, port skew 34.9 ps). Flat timing across both levels
 passes in both modes and at both corners, and the own checks pass except
 `budget-check` and `ir-levels` (below). `.ci/run` passed at 0315e6f in a
-fresh clone (33 minutes); the later commit changes documents and run
+fresh clone (33 minutes); the later commits change documents and run
 records only.
 
 What stays open: `signoff/pending` lists each miss with its figure. The
