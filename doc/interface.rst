@@ -322,9 +322,8 @@ alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY).
 
 Fabric registers answer with no wait state. Core registers are reached
 through a four-phase handshake into the ``clk`` domain. At the nominal clocks
-a core register answers after at most 9 wait states, and after at most 10 on
-the first access after a fabric reset. The top's own core registers answer
-after at most 7.
+a core register answers after at most 10 wait states, and one of the top's own
+after at most 8.
 
 .. list-table:: Address map
    :header-rows: 1
