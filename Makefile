@@ -59,7 +59,7 @@ floorplan-fault: bank-gpl
 ci: export PARTITION_VIEW_STAGE = placed
 ci:
 	$(MAKE) bench
-	$(MAKE) eco-bench eco-test-fault
+	$(MAKE) eco2-bench eco-test-fault eco2-test-fault
 	$(MAKE) -j2 bank-place sweep-place
 	$(MAKE) top-place
 	$(MAKE) floorplan-check
@@ -89,8 +89,8 @@ signoff:
 	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
 	$(MAKE) top-grt TOP_THREADS=8
 	$(MAKE) top-route top-gds top-views TOP_THREADS=12
-	$(MAKE) eco-synth eco-route eco-gds eco-views TOP_THREADS=12
-	for level in $(LEVELS) rce_top_eco; do \
+	$(MAKE) eco-route eco2-synth eco2-route eco2-gds eco2-views TOP_THREADS=12
+	for level in $(LEVELS) rce_top_eco2; do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	status=0; \

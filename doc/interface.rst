@@ -597,9 +597,8 @@ third edge on is counted, clearing included. Fabric registers keep working and
 
 ``hresetn`` resets the fabric domain alone. The core keeps running, with its
 counts, candidates and registers intact, and the register handshake returns to
-idle on both sides. ``ahb_hreadyout`` is high while ``hresetn`` is low, from
-the first ``hclk`` edge after it falls. AHB accesses are accepted again from
-the first cycle after ``hresetn`` rises.
+idle on both sides. ``ahb_hreadyout`` is high while ``hresetn`` is low. AHB
+accesses are accepted again from the first cycle after ``hresetn`` rises.
 
 No port accepts a transfer while the logic behind it is in reset or clearing.
 

@@ -495,7 +495,8 @@ Coverage (90% of lines and branches) and the mutant bars (85% of all
 mutants, 70% of control mutants) are met at every level, and the landing
 checks run coverage and mutants at every level.
 
-The top carries one ECO. ``cmd_ready`` and ``free_valid`` each pass an AND
+The top carries two ECOs, the second made on the first's routed database.
+In the first, ``cmd_ready`` and ``free_valid`` each pass an AND
 gate with the synchronized core reset, so that neither port takes a transfer
 at the first ``clk`` edge of a core reset, and the register read data is
 bounded to half a core period into its ``hclk`` synchronizer
@@ -511,6 +512,22 @@ result.
 ``signoff/rce_top_eco.toml`` judges it against the same limits, with a
 ``[frozen]`` table that holds the routed top's ports, pins, outline, clock
 tree, placement and logic apart from the new cells and the fill.
+
+The second ECO holds ``ahb_hreadyout`` high while ``hresetn`` is low, as
+AHB-Lite asks during reset. The slave's register is reset at ``hclk`` edges
+only, so the port is now the register or NOT ``hresetn``, taken from the pin.
+Once the pin rises the register drives the port again, with the wait state
+that it gives a transfer taken while the synchronized reset is still low. The
+path from ``hresetn`` to the port is timed by the reset's bound in each mode,
+less the port's output delay. The patch ``eco/hreadyout_gate.patch``, applied
+after the first, changes ``rce_top`` and adds a directed test to the
+``fabric_reset`` run and a check at every ``hclk`` edge to the AHB monitor.
+``eco/rce_top_eco2.tcl`` puts a NAND gate of the register's inverted output
+and the buffered ``hresetn`` in place of the inverter ahead of the port's
+output buffer, on the first ECO's routed top with every other cell locked,
+and routes again (``flow/rce_top/reroute.tcl``). ``signoff/rce_top_eco2.toml``
+judges it, with a ``[frozen]`` table against the first ECO's top that names
+the inverter and the port.
 
 Verification
 ------------
