@@ -59,7 +59,7 @@ floorplan-fault: bank-gpl
 ci: export PARTITION_VIEW_STAGE = placed
 ci:
 	$(MAKE) bench
-	$(MAKE) eco2-bench eco-test-fault eco2-test-fault
+	$(MAKE) eco2-bench eco-test-fault eco2-test-fault eco2-rtl-delta eco2-rtl-delta-fault
 	$(MAKE) -j2 bank-place sweep-place
 	$(MAKE) top-place
 	$(MAKE) floorplan-check
@@ -89,10 +89,11 @@ signoff:
 	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
 	$(MAKE) top-grt TOP_THREADS=8
 	$(MAKE) top-route top-gds top-views TOP_THREADS=12
-	$(MAKE) eco-route eco2-synth eco2-route eco2-gds eco2-views TOP_THREADS=12
+	$(MAKE) eco-synth eco-route eco2-synth eco2-route eco2-gds eco2-views TOP_THREADS=12
 	for level in $(LEVELS) rce_top_eco2; do \
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
+	signoff run signoff/rce_top_eco.toml --only rtl --out $(BUILD)/signoff/rce_top_eco.rtl -j $(SIGNOFF_JOBS)
 	status=0; \
 	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
 	$(MAKE) -k -j2 scan-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
@@ -100,8 +101,9 @@ signoff:
 	$(MAKE) budget-check || status=1; \
 	$(MAKE) budget-freeze-check || status=1; \
 	$(MAKE) ir-levels $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco2-rtl-delta || status=1; \
 	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
-	  budget-freeze-fault budget-views-fault budget-views-input-fault ir-levels-fault wells-fault \
+	  budget-freeze-fault budget-views-fault budget-views-input-fault ir-levels-fault wells-fault eco2-rtl-delta-fault \
 	  CHECK_STAGE=final || status=1; \
 	exit $$status
 
