@@ -1723,6 +1723,13 @@ covered. The ECO adds two loads on the root of the core reset's tree and
 reroutes every wire; how much of the change it made, and how much the
 eleventh build's tree and repair made, was not measured.
 
+The second ECO (``runs/2026-12-26-eco2.rst``) changes one gate at the
+AHB ports and reroutes every wire again. Its top leaves 5 groups uncovered:
+the bank's ``clear`` output (hold -5.4 ps), the sweep's ``ep`` output (hold
+-5.6 ps), its ``evt`` input (setup -0.2 ps), its ``fre`` input (setup
+-27.9 ps) and its ``reg`` output (hold -4.5 ps). No group's logic changed,
+so the differences come from the new routes alone.
+
 The freeze
 ----------
 

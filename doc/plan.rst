@@ -471,7 +471,7 @@ the budgets of commit 21919f4 are frozen: ``constraints/port_budgets.frozen``
 holds them and ``make budget-freeze-check``, in CI, fails when the
 partitions' constraints differ from it. The groups that a top leaves
 uncovered stay open as its misses against its share (pending
-``port_budgets``; the ECO top: 4 of 22, with outputs read by edge). The
+``port_budgets``; the shipped top: 5 of 22, with outputs read by edge). The
 top can be timed against its shares on partition views made from the
 budgets (``TOP_VIEW_BASIS=budget``); the first such top, to global route,
 missed them by up to 60.3 ps, and tapping each partition to the mean of

@@ -531,6 +531,16 @@ counts are empty where the run stopped before routing.
      - 0
      - 21,669 of its own
      - ``2026-12-26-eco.rst``
+   * - top's second ECO, NAND for ``ahb_hreadyout``'s inverter: whole run SIGNOFF OPEN (``rtl``, ``ir``, ``lvs`` on ``tool:`` rows, ``goals``), flat timing passes
+     - ``rce_top_eco2``
+     - final, GDS, views, whole run
+     - +12.3 (whole run +11.7)
+     - 0
+     - +8.4 (FF), +15.9 (SS); whole run +7.3 (FF)
+     - 0
+     - 0
+     - 21,669 of its own
+     - ``2026-12-26-eco2.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.

@@ -61,3 +61,19 @@ rce_top_eco,setup_slack_ns,0.0169
 rce_top_eco,synth_cells,15814
 rce_top_eco,timed_endpoints,16594
 rce_top_eco,wire_length_um,203865
+rce_top_eco2,bench_hot_updates_per_cycle,0.917
+rce_top_eco2,bench_random_updates_per_cycle,4
+rce_top_eco2,bench_recheck_round_trip_cycles,7
+rce_top_eco2,cell_area_um2,3291.77
+rce_top_eco2,core_area_um2,72938.7
+rce_top_eco2,die_area_um2,72938.7
+rce_top_eco2,excepted_endpoints,1678
+rce_top_eco2,exceptions,21
+rce_top_eco2,hold_slack_ns,0.007317
+rce_top_eco2,max_delays_ns,14.264
+rce_top_eco2,period_ns,1.176
+rce_top_eco2,power_mw,249.413
+rce_top_eco2,setup_slack_ns,0.011727
+rce_top_eco2,synth_cells,15704
+rce_top_eco2,timed_endpoints,16594
+rce_top_eco2,wire_length_um,203957
