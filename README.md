@@ -38,8 +38,8 @@ run (`signoff/rce_top_eco2.toml`) ends SIGNOFF OPEN: every group passes,
 hot-count miss (setup +11.7 ps, hold +7.3 ps, port skew 33.7 ps). Flat
 timing across both levels passes in both modes and at both corners, and
 the own checks pass except `budget-check` and `ir-levels` (below).
-`.ci/run` passed at d8cd830 in a fresh clone (34 minutes); the later
-commits add the RTL delta check to CI and change documents and run records.
+`.ci/run` passed at 637939e in a fresh clone (39 minutes); the later
+commits change documents only.
 
 What stays open: `signoff/pending` lists each miss with its figure. Three
 checks of the `signoff` command cannot serve this design as it stands
