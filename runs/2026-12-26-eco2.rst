@@ -176,4 +176,4 @@ CI
 
 ``.ci/run`` in a fresh clone with an empty HOME passed at d8cd830 in
 33 min 56 s, beside the first whole run, and at 637939e, with the RTL delta
-check and its faults, in 38 min 60 s.
+check and its faults, in 39 min.
