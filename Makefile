@@ -80,8 +80,13 @@ ci:
 # The top's stages up to global route run on 8 threads and its routing on
 # 12 (detailed routing is most of a top's time on a 15-core machine); each
 # count is fixed, since results repeat only at the same count.
-# Every own check runs even when an earlier one fails (the failing ones are
-# listed in signoff/pending), and the target fails if any did.
+# Every own check runs even when an earlier one fails. As with a whole run,
+# the end is PASS, OPEN or FAIL: budget-check and ir-levels stand for the
+# rows port_budgets and ir_levels of signoff/pending, so while such a row is
+# listed, a failure of its check with the check's own FAIL verdict leaves
+# the target OPEN, and the target exits 0 with the open checks named. Any
+# other failure fails it: another check, one of those two stopping before
+# its verdict (a missing file, a crash), or its row gone.
 RECORD ?=
 SIGNOFF_JOBS ?= 5
 
@@ -94,18 +99,24 @@ signoff:
 	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	signoff run signoff/rce_top_eco.toml --only rtl --out $(BUILD)/signoff/rce_top_eco.rtl -j $(SIGNOFF_JOBS)
-	status=0; \
+	status=0; open=""; \
 	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
 	$(MAKE) -k -j2 scan-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
 	$(MAKE) -k -j2 flat-timing FLAT_THREADS=4 $(ECO_CHECKS) || status=1; \
-	$(MAKE) budget-check || status=1; \
+	$(MAKE) budget-check || { grep -q "^FAIL port budgets do not cover" $(FLAT)/budget_check.rst && \
+	  open="$$open budget-check:port_budgets" || status=1; }; \
 	$(MAKE) budget-freeze-check || status=1; \
-	$(MAKE) ir-levels $(ECO_CHECKS) || status=1; \
+	$(MAKE) ir-levels $(ECO_CHECKS) || { grep -q "^FAIL " $(FLAT)/ir_levels.txt && \
+	  open="$$open ir-levels:ir_levels" || status=1; }; \
 	$(MAKE) eco2-rtl-delta || status=1; \
 	$(MAKE) -k floorplan-fault scan-fault slvt-fault xprop-fault flat-timing-fault budget-check-fault \
 	  budget-freeze-fault budget-views-fault budget-views-input-fault ir-levels-fault wells-fault eco2-rtl-delta-fault \
 	  CHECK_STAGE=final || status=1; \
-	exit $$status
+	for item in $$open; do \
+	  grep -q "^$${item#*:} " signoff/pending || { echo "own check $${item%%:*} failed, and signoff/pending has no row $${item#*:}"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open (check:pending row)"; else echo "OWN CHECKS PASS"; fi
 
 clean:
 	rm -rf $(BUILD)/*

@@ -99,13 +99,29 @@ for {set round 0} {1} {incr round} {
     }
   }
 
+  # A changed master marks its nets' parasitics stale, and repair_design
+  # and repair_timing stop before they start while any net is stale
+  # (EST-0104). So every net is estimated from placement again, and this
+  # round's extraction is read over the estimates, as for the check above;
+  # the repair then has extracted wires on every net that it has not
+  # changed. This runs in every round, whatever changed since the last
+  # estimate.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${base}_eco$round.spef
+  }
+
   pin_access
   global_route -start_incremental
   # On the eleventh top repair_design stopped on a net whose global route
   # missed a load (RSZ-0074: in the second round, and in the first once
   # placement estimates were asked for), so a stop is reported and the
   # round goes on with the drivers sized above.
+  # Any other stop ends the stage.
   if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error "repair_design: $message"
+    }
     puts "ECO: repair_design stopped: $message"
   }
   # Buffer removal is left out: on the second top its move crashed the
