@@ -10,7 +10,8 @@ BUILD := build
 THREADS ?= 4
 LEVELS := rce_bank rce_sweep rce_top
 
-.PHONY: all model bench early floorplan-check floorplan-fault ci signoff clean
+.PHONY: all model bench early floorplan-check floorplan-fault ci signoff clean \
+  signoff-partitions signoff-tops signoff-frozen-top signoff-shipped-top
 all: bank-place sweep-place top-place
 
 include flow/Makefile.partition
@@ -80,6 +81,11 @@ ci:
 # The top's stages up to global route run on 8 threads and its routing on
 # 12 (detailed routing is most of a top's time on a 15-core machine); each
 # count is fixed, since results repeat only at the same count.
+# Each level is signed off once it is built, beside the next one's build:
+# the partitions' whole runs (3 jobs each, one after the other) beside the
+# top's, the frozen top's (3 jobs) beside the ECOs', so that a level that
+# stops leaves those before it signed off. Each build make runs on its own
+# (-j1), with no other make beside it.
 # Every own check runs even when an earlier one fails. As with a whole run,
 # the end is PASS, OPEN or FAIL: budget-check and ir-levels stand for the
 # rows port_budgets and ir_levels of signoff/pending, so while such a row is
@@ -92,12 +98,7 @@ SIGNOFF_JOBS ?= 5
 
 signoff:
 	$(MAKE) -j2 bank-views sweep-views bank-gds sweep-gds PARTITION_THREADS=7
-	$(MAKE) top-grt TOP_THREADS=8
-	$(MAKE) top-route top-gds top-views TOP_THREADS=12
-	$(MAKE) eco-synth eco-route eco2-synth eco2-route eco2-gds eco2-views TOP_THREADS=12
-	for level in $(LEVELS) rce_top_eco2; do \
-	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || exit 1; \
-	done
+	$(MAKE) -j2 signoff-partitions signoff-tops
 	signoff run signoff/rce_top_eco.toml --only rtl --out $(BUILD)/signoff/rce_top_eco.rtl -j $(SIGNOFF_JOBS)
 	status=0; open=""; \
 	$(MAKE) -k floorplan-check slvt-check xprop-check wells-check CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
@@ -117,6 +118,23 @@ signoff:
 	done; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open (check:pending row)"; else echo "OWN CHECKS PASS"; fi
+
+signoff-partitions:
+	for level in rce_bank rce_sweep; do \
+	  signoff run signoff/$$level.toml $(RECORD) --out $(BUILD)/signoff/$$level -j 3 || exit 1; \
+	done
+
+signoff-tops:
+	$(MAKE) -j1 top-grt TOP_THREADS=8
+	$(MAKE) -j1 top-route top-gds top-views TOP_THREADS=12
+	$(MAKE) -j2 signoff-frozen-top signoff-shipped-top
+
+signoff-frozen-top:
+	signoff run signoff/rce_top.toml $(RECORD) --out $(BUILD)/signoff/rce_top -j 3
+
+signoff-shipped-top:
+	$(MAKE) -j1 eco-synth eco-route eco2-synth eco2-route eco2-gds eco2-views TOP_THREADS=12
+	signoff run signoff/rce_top_eco2.toml $(RECORD) --out $(BUILD)/signoff/rce_top_eco2 -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -141,7 +141,7 @@ sign-off and which the project does not contain. `make model` needs Debian's
 | `make budget-views` | partition views whose port arcs are made from the frozen budgets; `make top-grt TOP_VIEW_BASIS=budget TOP_BUILD=build/rce_top_budget` builds a top that is timed on them (`doc/budgets.rst`, 'Timing the top against its shares') |
 | `make budget-freeze-check` | the partitions' constraints against the frozen port budgets (`constraints/port_budgets.frozen`) |
 | `make flat-timing-fault`, `budget-check-fault`, `budget-freeze-fault`, `budget-views-fault`, `budget-views-input-fault`, `ir-levels-fault`, `wells-fault` | those checks on their deliberate faults |
-| `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each, then every own check on the routed databases, going on past a failing one; it ends `OWN CHECKS PASS`, `OPEN` (exit 0: the only failures are `budget-check` and `ir-levels`, each with its own FAIL verdict, while `signoff/pending` lists `port_budgets` and `ir_levels`) or `FAIL` (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
+| `make signoff` | every level from the committed files to GDS and views, the whole `signoff run` of each once it is built (beside the next level's build, so that a level that stops leaves those before it signed off), then every own check on the routed databases, going on past a failing one; it ends `OWN CHECKS PASS`, `OPEN` (exit 0: the only failures are `budget-check` and `ir-levels`, each with its own FAIL verdict, while `signoff/pending` lists `port_budgets` and `ir_levels`) or `FAIL` (`RECORD=--record` adds the runs to `runs/signoff.csv`) |
 | `make eco-source`, `eco-synth`, `eco2-source`, `eco2-synth` | each ECO's copy of the sources with its patches applied in order (`eco/reset_gate.patch`, then `eco/hreadyout_gate.patch`), and its synthesis netlist |
 | `make eco-route`, `eco-gds`, `eco-views` | the first ECO on the top's routed database (`eco/rce_top_eco.tcl`, then the top's final stage), its GDS and hand-off views |
 | `make eco2-route`, `eco2-gds`, `eco2-views` | the second ECO on the first's routed database (`eco/rce_top_eco2.tcl`, then the top's final stage), its GDS and hand-off views; this is the shipped top |
