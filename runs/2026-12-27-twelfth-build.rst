@@ -1,0 +1,124 @@
+The twelfth build: make signoff from an empty build folder
+==========================================================
+
+The machine that held the eleventh build and both ECOs was replaced, and
+the build folder went with it. This build runs ``make signoff`` from an
+empty build folder on a new machine of the same kind (15 cores, 2.0 GHz
+Xeon, 48 GB), after the final stage's ECO round was mended.
+
+The ECO round's stop
+--------------------
+
+A clean build elsewhere came out of the top's route stage with a pin over
+the slew limit, so the final stage ran an ECO round and stopped:
+
+.. code-block:: text
+
+   _20345_/Y                             320.00  334.33  -14.33 (VIOLATED)
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: final.tcl, 142 EST-0104
+
+The round first gives the driver of each such pin the next drive strength
+(``swapMaster``). A changed master marks its nets' parasitics stale, and
+``repair_design`` and ``repair_timing`` refuse to start while any net is
+stale. The stage caught ``repair_design``'s stop and reported it (as in the
+eleventh build, where ``repair_timing`` then found nothing to repair and so
+never checked); ``repair_timing``'s stop was not caught.
+
+A probe on the bank's placed database of this build, in a scratch
+OpenROAD session (placement estimates written to a SPEF and read back for
+both corners, three ``INVx1_ASAP7_75t_R`` given ``INVx2``), shows both:
+
+.. code-block:: text
+
+   without a fresh estimate:
+   [ERROR EST-0104] inconsistent parasitics state      (repair_design)
+   [ERROR EST-0104] inconsistent parasitics state      (repair_timing)
+
+   with estimate_parasitics -placement and read_spef after the swaps:
+   [INFO RSZ-0034] Found 1 slew violations.            (repair_design ran)
+   [INFO RSZ-0094] Found 6340 endpoints with setup violations.   (repair_timing ran)
+
+(The second session's ``repair_timing`` read the placed bank with a
+propagated clock and no tree, hence its endpoints; it was stopped by its
+15-minute time-out, since only its start was in question.)
+
+Each round of the final stage (``flow/rce_top/final.tcl``) now estimates
+every net from placement again and reads the round's extraction over the
+estimates before its repair, whatever changed since the last estimate.
+``repair_design``'s stop is caught only for RSZ-0074, the missed-load stop
+of the eleventh top; any other error ends the stage.
+
+``make signoff``
+----------------
+
+- Each level's whole run starts once the level is built, beside the next
+  level's build: the partitions' (3 jobs each, one after the other) beside
+  the top's, and the frozen top's (3 jobs) beside the two ECOs'. A top that
+  stops no longer withholds the partitions' sign-off.
+- The target ends like a whole run. ``budget-check`` and ``ir-levels``
+  stand for the pending rows ``port_budgets`` and ``ir_levels``: while a
+  row is listed, its check's own FAIL verdict leaves the target ``OWN
+  CHECKS OPEN`` with exit 0. Any other failure, one of those two stopping
+  before its verdict, or a row gone ends it ``OWN CHECKS FAIL``, exit 1
+  (the verdict loop, run by hand with a row name that ``signoff/pending``
+  lacks, printed ``OWN CHECKS FAIL``).
+
+Partitions
+----------
+
+``make signoff RECORD=--record`` began with ``make -j2 bank-views
+sweep-views bank-gds sweep-gds PARTITION_THREADS=7``, here run on its own
+first (commit 9fcc244's partition inputs, unchanged since), 10:33 to
+12:31 UTC: 117 minutes, against 61 on the eleventh build's machine.
+Final stage (``build/rce_*/reports/final_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Cells
+   * - ``rce_bank``
+     - +62.2 (eleventh +62.2)
+     - +5.5 (+5.5)
+     - 26,778 (26,778)
+   * - ``rce_sweep``
+     - +86.3 (+86.3)
+     - +12.0 (+12.0)
+     - 24,070 (24,070)
+
+Whole runs (signoff 1.6d, ``--record``, 3 jobs each, beside the top's
+build):
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rce_sweep: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Bank setup +62.2 ps, hold +8.0 ps, 56.92 mW; sweep +80.8 ps, +12.0 ps,
+17.07 mW: the eleventh build's figures, so ``runs/signoff.csv`` is
+unchanged.
+
+The top
+-------
+
+``make -j1 top-grt TOP_THREADS=8`` inside ``make signoff``, from 12:31 UTC:
+
+- Placement (``placed_summary.txt``): setup +42.9 ps, hold +17.4 ps (ideal
+  clocks), 15,620 cells, utilization 75.9%, channels 10.8 to 11.2 um.
+- Tree stage (``logs/cts.log``), 57 minutes: 5,372 hold buffers; setup
+  +4.3 ps, hold +14.4 ps (FF), +27.9 ps (SS), 21,609 cells.
+- Global route (``grt_summary.txt``): setup -9.3 ps, hold 0.0 ps (FF),
+  +18.0 ps (SS), 21,623 cells.
+
+Every figure equals the eleventh build's, global route included, so this
+machine repeats that build where the reporting machines did not; what
+differs on those was not looked into.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of cceaa45 with an empty HOME passed in
+57 minutes, beside the top's tree stage and the partitions' whole runs.
