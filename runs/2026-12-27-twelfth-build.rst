@@ -113,9 +113,9 @@ The top
 - Global route (``grt_summary.txt``): setup -9.3 ps, hold 0.0 ps (FF),
   +18.0 ps (SS), 21,623 cells.
 
-Every figure equals the eleventh build's, global route included, so this
-machine repeats that build where the reporting machines did not; what
-differs on those was not looked into.
+Every figure equals the eleventh build's, global route included. Where the
+reporting machines' builds first part from this one was not looked into;
+their logs were not at hand beyond the excerpt above.
 
 CI
 --
