@@ -23,9 +23,19 @@ on that copy (`make eco2-bench`: bench, coverage and mutants), and each
 ECO's directed test fails on the RTL before it (`make eco-test-fault`,
 `make eco2-test-fault`).
 
-Every level was built again from the committed files on this machine
-(`runs/2026-12-26-eleventh-build.rst`). Both partitions end SIGNOFF PASS
-(bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps). The frozen
+The top's figures below come from the eleventh build and its two ECOs, on
+a machine since replaced (`runs/2026-12-26-eleventh-build.rst`). The
+twelfth build, `make signoff` from an empty build folder on the new machine
+with the final stage's ECO round mended, repeated both partitions and the
+top up to global route with the eleventh's figures
+(`runs/2026-12-27-twelfth-build.rst`); its top's routing, the ECOs and
+their whole runs had not finished when the session ended, so `make signoff`
+has still never run to its end. The committed final stage is not the one
+that made the eleventh's tops: its ECO round now repairs after the driver
+swaps where the eleventh's stopped (EST-0104), so a build from the
+committed files need not repeat the tops' figures. Both partitions end SIGNOFF PASS in both
+builds (bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps). In
+the eleventh build the frozen
 top was routed again on the same committed inputs, the first ECO was laid
 out on its final database (`runs/2026-12-26-eco.rst`), and the second on
 the first's (`runs/2026-12-26-eco2.rst`): a NAND of the register's inverted
@@ -38,8 +48,8 @@ run (`signoff/rce_top_eco2.toml`) ends SIGNOFF OPEN: every group passes,
 hot-count miss (setup +11.7 ps, hold +7.3 ps, port skew 33.7 ps). Flat
 timing across both levels passes in both modes and at both corners, and
 the own checks pass except `budget-check` and `ir-levels` (below).
-`.ci/run` passed at 637939e in a fresh clone (39 minutes); the later
-commits change documents only.
+`.ci/run` passed at cceaa45 in a fresh clone (57 minutes, beside the
+twelfth build's runs); the later commits change documents only.
 
 What stays open: `signoff/pending` lists each miss with its figure. Three
 checks of the `signoff` command cannot serve this design as it stands
