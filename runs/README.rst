@@ -541,6 +541,36 @@ counts are empty where the run stopped before routing.
      - 0
      - 21,669 of its own
      - ``2026-12-26-eco2.rst``
+   * - twelfth build, new machine, empty build folder: whole run SIGNOFF PASS, the eleventh's figures
+     - ``rce_bank``
+     - final, GDS, views, whole run
+     - +62.2 (whole run +62.2)
+     - 0
+     - +5.5 (FF); whole run +8.0
+     - 0
+     - 0
+     - 26,778
+     - ``2026-12-27-twelfth-build.rst``
+   * - twelfth build: whole run SIGNOFF PASS, the eleventh's figures
+     - ``rce_sweep``
+     - final, GDS, views, whole run
+     - +86.3 (whole run +80.8)
+     - 0
+     - +12.0 (FF); whole run +12.0
+     - 0
+     - 0
+     - 24,070
+     - ``2026-12-27-twelfth-build.rst``
+   * - twelfth build, top: the eleventh's figures up to global route; routing unfinished at the session's end
+     - ``rce_top``
+     - global route
+     - -9.3
+     - -9.3
+     - 0.0 (FF), +18.0 (SS)
+     - 0
+     -
+     - 21,623 of its own
+     - ``2026-12-27-twelfth-build.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of
 commit 8714aa7 with an empty build folder.
