@@ -113,6 +113,14 @@ The top
 - Global route (``grt_summary.txt``): setup -9.3 ps, hold 0.0 ps (FF),
   +18.0 ps (SS), 21,623 cells.
 
+- Route stage (``make -j1 top-route top-gds top-views TOP_THREADS=12``,
+  from 13:35 UTC): the first detailed route ended with 0 violations after
+  about 70 minutes; on its extracted wires (``eco_before_summary.txt``)
+  setup +21.9 ps, hold -3.5 ps (FF), +17.5 ps (SS). Its ECO resized 3
+  instances for 12 slew pins and inserted 39 hold buffers, then cleared
+  the wires of 21,912 nets for a whole reroute, which was running when
+  the session's work stopped.
+
 Every figure equals the eleventh build's, global route included. Where the
 reporting machines' builds first part from this one was not looked into;
 their logs were not at hand beyond the excerpt above.
