@@ -118,8 +118,27 @@ The top
   about 70 minutes; on its extracted wires (``eco_before_summary.txt``)
   setup +21.9 ps, hold -3.5 ps (FF), +17.5 ps (SS). Its ECO resized 3
   instances for 12 slew pins and inserted 39 hold buffers, then cleared
-  the wires of 21,912 nets for a whole reroute, which was running when
-  the session's work stopped.
+  the wires of 21,912 nets for a whole reroute, which ended with 0
+  violations at 15:55 UTC.
+- Final stage, the mended ECO round on the top itself (``logs/final.log``):
+
+  .. code-block:: text
+
+     ECO check 0: setup on the routed wires 14.8 ps, 3 pins over the slew limit
+     ECO: _24417_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+     ECO: _20347_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+     ECO: _20345_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+     [INFO RSZ-0034] Found 7 slew violations.      (repair_design: 7 nets repaired, 0 resized, 0 buffers)
+     [INFO RSZ-0098] No setup violations found     (repair_timing)
+
+  Both commands ran after the swaps where the eleventh build's
+  ``repair_design`` had stopped with EST-0104, and detailed placement
+  moved cells by 0.2 um in all. The eleventh build read setup 11.5 ps at
+  this check, with the same three pins; why the two differ by 3.3 ps was
+  not looked into. The round's whole reroute was running when the
+  session's work stopped, so the second check, the GDS, the views, both
+  ECOs, the tops' whole runs and the own checks have no figures from this
+  build.
 
 Every figure equals the eleventh build's, global route included. Where the
 reporting machines' builds first part from this one was not looked into;

@@ -561,7 +561,7 @@ counts are empty where the run stopped before routing.
      - 0
      - 24,070
      - ``2026-12-27-twelfth-build.rst``
-   * - twelfth build, top: the eleventh's figures up to global route; routing unfinished at the session's end
+   * - twelfth build, top: the eleventh's figures up to global route; the final stage's mended ECO round repaired past the swaps, its reroute unfinished at the session's end
      - ``rce_top``
      - global route
      - -9.3

@@ -27,10 +27,11 @@ The top's figures below come from the eleventh build and its two ECOs, on
 a machine since replaced (`runs/2026-12-26-eleventh-build.rst`). The
 twelfth build, `make signoff` from an empty build folder on the new machine
 with the final stage's ECO round mended, repeated both partitions and the
-top up to global route with the eleventh's figures
-(`runs/2026-12-27-twelfth-build.rst`); its top's routing, the ECOs and
-their whole runs had not finished when the session ended, so `make signoff`
-has still never run to its end. The committed final stage is not the one
+top up to global route with the eleventh's figures, and its final stage's
+ECO round now repairs past the driver swaps on the top
+(`runs/2026-12-27-twelfth-build.rst`); that round's reroute, the ECOs and
+the tops' whole runs had not finished when the session ended, so `make
+signoff` has still never run to its end. The committed final stage is not the one
 that made the eleventh's tops: its ECO round now repairs after the driver
 swaps where the eleventh's stopped (EST-0104), so a build from the
 committed files need not repeat the tops' figures. Both partitions end SIGNOFF PASS in both
