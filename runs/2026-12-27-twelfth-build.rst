@@ -135,14 +135,88 @@ The top
   ``repair_design`` had stopped with EST-0104, and detailed placement
   moved cells by 0.2 um in all. The eleventh build read setup 11.5 ps at
   this check, with the same three pins; why the two differ by 3.3 ps was
-  not looked into. The round's whole reroute was running when the
-  session's work stopped, so the second check, the GDS, the views, both
-  ECOs, the tops' whole runs and the own checks have no figures from this
-  build.
+  not looked into.
 
-Every figure equals the eleventh build's, global route included. Where the
+The first session's work stopped in that round's reroute. The next
+session ran ``make signoff RECORD=--record`` again from 17:09 UTC on the
+same build folder: the partitions, the top's placement, tree, global
+route and route stages were taken as built (their hashes unchanged), and
+the top's final stage ran again from the route stage's database.
+
+Final stage (``logs/final.log``), two rounds, each with a whole detailed
+route of about 66 minutes (12 threads, peak 19.1 GB):
+
+.. code-block:: text
+
+   ECO check 0: setup on the routed wires 14.8 ps, 3 pins over the slew limit
+   ECO: _24417_, _20347_, _20345_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+   [INFO RSZ-0034] Found 7 slew violations.      (repair_design: 0 resized, 0 buffers)
+   [INFO RSZ-0098] No setup violations found     (repair_timing)
+   (detailed route: 6321, 907, 434, 10, 0 violations)
+   ECO check 1: setup on the routed wires 15.8 ps, 1 pins over the slew limit
+   _20352_/Y                             320.00  329.10   -9.10 (VIOLATED)
+   ECO: _20352_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R for its slew
+   [INFO RSZ-0034] Found 6 slew violations.      (repair_design: 0 resized, 0 buffers)
+   [INFO RSZ-0098] No setup violations found     (repair_timing)
+   (detailed route: 6321, 907, 434, 10, 0 violations)
+   ECO check 2: setup on the routed wires 15.8 ps, 0 pins over the slew limit
+
+The eleventh build swapped the same four drivers in the same two rounds.
+Final (``final_summary.txt``): setup +15.8 ps (SS), TNS 0, hold +8.5 ps
+(FF), +15.8 ps (SS), 21,662 cells of the top (eleventh: +11.1, +8.3,
++16.7, 21,662). GDS and views were written by 19:37 UTC.
+
+Up to the route stage every figure equals the eleventh build's. Where the
 reporting machines' builds first part from this one was not looked into;
 their logs were not at hand beyond the excerpt above.
+
+The frozen top's whole run
+--------------------------
+
+``signoff run signoff/rce_top.toml --record -j 3`` (signoff 1.6d), 19:37
+to 22:33 UTC, beside both ECOs' builds; ``drc`` took most of it (156
+windows):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rce_top (not signed off): 26 passed; open: ir, lvs, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +15.9 ps, hold +7.4 ps, 249.41 mW, 16,594 timed endpoints
+(``runs/signoff.csv``, rce_top rows now this run's). The three open groups
+are on pending rows, each tried again here with the figures those rows
+give: ``ir`` VDD 38.395% (269 mV at ``u_bank0``'s centre) and VSS 58.966%
+(413 mV at ``u_bank1``'s), ``lvs:wells`` 1384 n-wells, and ``goals`` the
+hot count of 0.917.
+
+The ECOs
+--------
+
+Both ECOs' syntheses (``make -j2 eco-synth eco2-synth``) were run by hand
+beside the final stage, from 18:41 UTC, so that ``make signoff`` found them
+built; they depend only on the patched sources and the partitions' views.
+
+- First ECO (``make eco-route`` inside ``make signoff``, 19:37 UTC on):
+  the ECO stage cleared the wires of 22,225 nets, and its whole detailed
+  route (72 minutes) ended with 0 violations. The final stage's first
+  check read setup 13.8 ps and no pin over the slew limit, so it ran no
+  round: setup +13.8 ps (SS), hold +8.7 ps (FF), +15.8 ps (SS), 21,669
+  cells of the top (the earlier machine's first routed ECO: +10.3 ps,
+  +8.4 ps, +15.4 ps, 21,669).
+- Second ECO (``make eco2-route``): the ECO stage's whole detailed route
+  ended with 0 violations. The final stage's first check read setup
+  11.0 ps with one pin over the slew limit (``_14622_/Y`` 320.09 ps
+  against 320, the pin that the earlier machine's second routed first ECO
+  had in its round), so it swapped ``_14622_`` from INVx3 to INVx4 and
+  began its round's whole reroute at about 22:20 UTC. That reroute, the
+  second ECO's GDS and views, its whole run, the first ECO's ``rtl`` run
+  and the own checks had not run when this session's work stopped, so
+  ``make signoff`` has still not reached its end.
+
+The second ECO's ``[frozen]`` table starts from the first ECO's final
+database. In the earlier machine's build the ``_14622_`` resize came in the
+first ECO, so it was part of that start; here it comes in the second, and
+whether ``frozen`` counts a resized cell as a change has not been seen.
 
 CI
 --

@@ -561,7 +561,7 @@ counts are empty where the run stopped before routing.
      - 0
      - 24,070
      - ``2026-12-27-twelfth-build.rst``
-   * - twelfth build, top: the eleventh's figures up to global route; the final stage's mended ECO round repaired past the swaps, its reroute unfinished at the session's end
+   * - twelfth build, top: the eleventh's figures up to global route
      - ``rce_top``
      - global route
      - -9.3
@@ -570,6 +570,26 @@ counts are empty where the run stopped before routing.
      - 0
      -
      - 21,623 of its own
+     - ``2026-12-27-twelfth-build.rst``
+   * - twelfth build, top: final stage, two ECO rounds repaired past the driver swaps; whole run SIGNOFF OPEN (``ir``, ``lvs``, ``goals`` on pending rows)
+     - ``rce_top``
+     - final, GDS, views, whole run
+     - +15.8 (whole run +15.9)
+     - 0
+     - +8.5 (FF), +15.8 (SS); whole run +7.4
+     - 0
+     - 0
+     - 21,662 of its own
+     - ``2026-12-27-twelfth-build.rst``
+   * - twelfth build, top's first ECO: final stage needed no round
+     - ``rce_top_eco``
+     - final
+     - +13.8
+     - 0
+     - +8.7 (FF), +15.8 (SS)
+     - 0
+     - 0
+     - 21,669 of its own
      - ``2026-12-27-twelfth-build.rst``
 
 The clean-checkout rows come from one run of ``.ci/run`` in a fresh clone of

@@ -29,22 +29,22 @@ rce_sweep,setup_slack_ns,0.080784
 rce_sweep,synth_cells,20136
 rce_sweep,timed_endpoints,17788
 rce_sweep,wire_length_um,133606
-rce_top,bench_hot_updates_per_cycle,1
+rce_top,bench_hot_updates_per_cycle,0.917
 rce_top,bench_random_updates_per_cycle,4
 rce_top,bench_recheck_round_trip_cycles,7
-rce_top,cell_area_um2,3291.71
+rce_top,cell_area_um2,3290.81
 rce_top,core_area_um2,72938.7
 rce_top,die_area_um2,72938.7
 rce_top,excepted_endpoints,1638
 rce_top,exceptions,20
-rce_top,hold_slack_ns,0.00982
+rce_top,hold_slack_ns,0.007413
 rce_top,max_delays_ns,13.676
 rce_top,period_ns,1.176
-rce_top,power_mw,251.982
-rce_top,setup_slack_ns,0.014746
+rce_top,power_mw,249.413
+rce_top,setup_slack_ns,0.015873
 rce_top,synth_cells,15765
 rce_top,timed_endpoints,16594
-rce_top,wire_length_um,203589
+rce_top,wire_length_um,203539
 rce_top_eco,bench_hot_updates_per_cycle,0.917
 rce_top_eco,bench_random_updates_per_cycle,4
 rce_top_eco,bench_recheck_round_trip_cycles,7

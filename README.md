@@ -26,16 +26,18 @@ ECO's directed test fails on the RTL before it (`make eco-test-fault`,
 The top's figures below come from the eleventh build and its two ECOs, on
 a machine since replaced (`runs/2026-12-26-eleventh-build.rst`). The
 twelfth build, `make signoff` from an empty build folder on the new machine
-with the final stage's ECO round mended, repeated both partitions and the
-top up to global route with the eleventh's figures, and its final stage's
-ECO round now repairs past the driver swaps on the top
-(`runs/2026-12-27-twelfth-build.rst`); that round's reroute, the ECOs and
-the tops' whole runs had not finished when the session ended, so `make
-signoff` has still never run to its end. The committed final stage is not the one
-that made the eleventh's tops: its ECO round now repairs after the driver
-swaps where the eleventh's stopped (EST-0104), so a build from the
-committed files need not repeat the tops' figures. Both partitions end SIGNOFF PASS in both
-builds (bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps, +12.0 ps). In
+with the final stage's ECO round mended (`runs/2026-12-27-twelfth-build.rst`),
+repeated both partitions and the top up to its route stage with the
+eleventh's figures. Its final stage ran both ECO rounds with the repair
+after the driver swaps, where the eleventh's had stopped (EST-0104), and
+ended at setup +15.8 ps (SS), hold +8.5 ps (FF); the frozen top's whole
+run ends SIGNOFF OPEN on its pending rows (`ir`, `lvs`, `goals`; setup
++15.9 ps, hold +7.4 ps), and the first ECO's final stage needed no round
+(+13.8 ps). The second ECO's final-stage round, its GDS, views and whole
+run, and the own checks had not run when the session's work stopped, so
+`make signoff` has still never run to its end. Both partitions end SIGNOFF
+PASS in both builds (bank setup +62.2 ps, hold +8.0 ps; sweep +80.8 ps,
++12.0 ps). In
 the eleventh build the frozen
 top was routed again on the same committed inputs, the first ECO was laid
 out on its final database (`runs/2026-12-26-eco.rst`), and the second on
